@@ -37,15 +37,15 @@ that covers the finding.
        iteration's search; the first frame pass and any pass after a failed search run without
        it.
      - Model cases with stuffed bits next to both flags (stuff case); bench run on that case.
-       A flag corrupted in the first iteration is covered only for the end flag's last bit (see
-       V2).
+       The window now comes from the soft flag search of D1.
    * - R4
      - 8-bit frame metrics with 8-bit a-priori inputs spread by 252 and the modulo compare picks
        the wrong survivor; 10-bit demodulator metrics overflow at full scale.
      - serious
-     - Input scaling derived from the spread bound: samples shifted right by 4, a-priori values by
-       3; demodulator candidates within 477 of 512, frame within 112 of 128; spread taken within
-       one half of the phase trellis.
+     - Input scaling derived from the spread bound: samples shifted right by 4, the frame
+       decoder's input by 3; frame candidates within 112 of 128; spread taken within one half of
+       the phase trellis. The demodulator now has 11-bit metrics and a full-weight a-priori value
+       (D4).
      - Model assertions at every step of every case; bench run with full-scale strong bursts.
    * - R5
      - A toggle handshake reset by ``presetn`` alone reloads defaults or loads a mix of bits; an
@@ -128,7 +128,9 @@ Found during verification
 -------------------------
 
 These are weaknesses of the specified algorithm that the reference model showed on generated
-bursts. They are listed, not yet fixed.
+bursts. The figures come from ``model/stats.py`` (2,048 bursts at each noise with payload ones
+0.9, or 1,024 random payloads with extra noise on the flags), run on the model before and after
+the fixes of D1 and D4.
 
 .. list-table::
    :header-rows: 1
@@ -140,23 +142,23 @@ bursts. They are listed, not yet fixed.
      - Fix
      - Covered by
    * - V1
-     - The first frame pass has no window, so ``y`` is 0 everywhere and the second demodulator
-       pass repeats the first. The a-priori value then enters at one eighth of the frame
-       decoder's extrinsic (``a = y >>> 3``), so extra iterations rarely help: with the hard decision of V3,
-       1.6% of noisy bursts pass at iteration 3 and about 0.003% at iteration 4, none at
-       iteration 2.
+     - The first frame pass had no window, so ``y`` was 0 everywhere and the second demodulator
+       pass repeated the first. The a-priori value then entered at one eighth of its weight, so
+       extra iterations rarely helped: at noise 95, 19 of 2,048 bursts passed at iteration 3 and
+       none at iteration 2.
      - moderate
-     - None yet. A larger a-priori weight needs the spread bounds derived again.
-     - Model statistics over 30,720 random bursts.
+     - D1 and D4. At noise 95, 63 bursts now pass at iteration 2 and failures fall from 403 to
+       335; at noise 110, from 1,103 to 983. Bursts still seldom need more than three
+       iterations, because the frame pass adds information only where the stuffing rule binds.
+     - ``model/stats.py``; workload and basic cases, which hold bursts of 3 to 6 iterations.
    * - V2
-     - A flag bit that the check reads cannot be repaired. With no end of frame there is no
-       window, and a wrong end-flag start closes the window before the error; the frame decoder
-       only ever pushes bits towards 0. In 14,285 bursts with extra noise on the end flag's
-       first two symbols none recovered.
+     - A flag bit that the check reads could not be repaired. With no end of frame there was no
+       window, and the frame decoder only ever pushes bits towards 0. With extra noise of 120 on
+       the flags, 212 of 1,024 bursts failed.
      - moderate
-     - None yet. Only the end flag's last bit, which the check never reads, can be wrong and
-       still decode later (stuff case, burst 4).
-     - Model statistics.
+     - D1: the check no longer reads the flag bits. With the same noise 55 fail; with noise 200
+       on the flags, 388 against 708.
+     - Stuff case, a burst whose hard decisions misread the end flag and that passes.
    * - V3
      - The hard decision was taken from the frame decoder's value ``L``, in units of 8, so a one
        needed ``x`` >= 8. At noise of 95 LSB on an amplitude of 300, 563 of 1,000 bursts passed
@@ -165,3 +167,53 @@ bursts. They are listed, not yet fixed.
      - The hard decision now uses ``x + 8 (L - v)``, the a-posteriori value in the units of
        ``x``.
      - Model statistics; the cases regenerated with the new decision.
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan and the requirements gave four cases. Each was checked against the
+specification, the model and the bench as they stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The window came from the previous iteration's hard flag search. A single wrong flag bit
+       left every frame pass without the rule, so all iterations were alike and the burst was
+       lost. Even with clean flags the second demodulator pass repeated the first.
+     - serious
+     - A soft flag search on the demodulator's output during its backward recursion picks the
+       pair of flags with the lowest cost, so every frame pass has a window. The check uses
+       those positions and keeps exact destuffing and CRC between them.
+     - Stuff case (end flag misread, passes); ``model/stats.py`` figures under V1 and V2.
+   * - D2
+     - The eight phase states split into two sets that never meet, and their gap outgrows the
+       modulo range, so a bit value taken across both sets can come from the wrong one.
+     - serious
+     - Already handled by S1: compares only within a half, and the half chosen from an exact
+       difference built outside the loop.
+     - Model assertions at every step. In the cases the halves end up to 10,472 apart in the
+       first iteration (every strong burst above 1,024), and the bench passes on them.
+   * - D3
+     - A CTRL write cut by ``presetn`` or a time-out could leave a ``pclk`` copy of the setting
+       different from the one in use, and a clamped value would read back unclamped.
+     - serious
+     - Already handled by R5: the settings exist only in the ``clk`` domain, after clamping,
+       and CTRL is read back through the snapshot. A write that ends in error may or may not
+       have taken effect.
+     - Config run (clamping and resets in every cycle of a write, each followed by a probe of
+       the cap in use); clkstop run (a write that times out as ``clk`` restarts).
+   * - D4
+     - The demodulator took the frame decoder's extrinsic value shifted right by 3, so feedback
+       had one eighth of its weight.
+     - serious
+     - The a-priori value enters at full weight. Demodulator metrics widen to 11 bits, with the
+       spread bound derived again (candidates within 768 of 1,024); the demod macros hold four
+       11-bit metrics and half the a-priori value each.
+     - Model assertions of the new bounds; every case regenerated; ``model/stats.py``.

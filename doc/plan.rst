@@ -55,7 +55,7 @@ Number formats
 Samples, metrics and soft values are two's complement. ``a >>> n`` is an arithmetic shift right
 (rounding towards minus infinity). ``sat8(v)`` clamps ``v`` to [-128, 127]. ``wrapW(v)`` is ``v``
 modulo 2\ :sup:`W`; ``sextW(v)`` reads a ``W``-bit word as signed. State metrics are kept as
-``wrapW`` of exact integers, with ``W`` = 10 in the demodulator and 8 in the frame decoder. All
+``wrapW`` of exact integers, with ``W`` = 11 in the demodulator and 8 in the frame decoder. All
 other arithmetic below is exact; the widths given are wide enough for it.
 
 Burst and symbols
@@ -99,8 +99,8 @@ is the symbol-centre phase of MSK. Its correlation with the sample is
 7      ``i_k - q_k``
 =====  =================
 
-The branch metric is ``g_k(s, b) = c + b * a_k`` with the a-priori term ``a_k = y_k >>> 3``
-(-16 to 15). Each state has two successors and two predecessors; the predecessors of ``(p', u')``
+The branch metric is ``g_k(s, b) = c + b * a_k`` with the a-priori term ``a_k = y_k`` (-128 to
+0), the frame decoder's extrinsic value at full weight. Both are in the units of ``x_k``. Each state has two successors and two predecessors; the predecessors of ``(p', u')``
 are ``(p' - d', u')`` with ``b`` = 1 and ``(p' - d', 1 - u')`` with ``b`` = 0.
 
 Since ``p`` changes by one every step, the trellis falls into two halves that never meet. At step
@@ -119,9 +119,9 @@ Backward, ``k`` = ``N`` - 1 down to 0, with ``B_N(s) = 0``::
    B_k(s) = max over b of  B_{k+1}(s'(s, b)) + g_k(s, b)
 
 Each recursion is one add-compare-select (ACS) step a cycle. The metric registers hold
-``wrap10`` of the values above. Candidates are compared modulo 1024: ``m1`` is taken over ``m0``
-when ``sext10(wrap10(m1 - m0)) > 0``, which gives the exact larger value while the two candidates
-lie less than 512 apart (see metric spread below). Forward metric ``A_k`` is stored at address
+``wrap11`` of the values above. Candidates are compared modulo 2048: ``m1`` is taken over ``m0``
+when ``sext11(wrap11(m1 - m0)) > 0``, which gives the exact larger value while the two candidates
+lie less than 1024 apart (see metric spread below). Forward metric ``A_k`` is stored at address
 ``k``.
 
 Half selection
@@ -132,9 +132,9 @@ At the end of the forward recursion the decoder takes the half with the larger b
    D = max over half 0 of A_N  -  max over half 1 of A_N     (exact)
    c = 0 when D >= 0, else 1
 
-The maximum of a half is taken modulo 1024 (the half's spread is below 512). ``D`` is exact and
-is built outside the ACS loop from the step-to-step change of each half's maximum, which is within
--80 to 79 each step, summed in a 17-bit register. A new ``c`` is chosen in every forward
+The maximum of a half is taken modulo 2048 (the half's spread is at most 512). ``D`` is exact
+and is built outside the ACS loop from the step-to-step change of each half's maximum, which is
+within -192 to 64 each step, summed in a 17-bit register. A new ``c`` is chosen in every forward
 recursion and used by the backward recursion that follows.
 
 Soft output
@@ -143,23 +143,44 @@ Soft output
 At step ``k`` of the backward recursion, for the four states ``s`` of half ``c`` at step ``k``
 and their successors in half ``c`` at step ``k + 1``::
 
-   A'(s)  = sext10(wrap10(A_k(s) - A_k(r)))          r  = (p = (k + c) mod 2, u = 0)
-   B'(s') = sext10(wrap10(B_{k+1}(s') - B_{k+1}(r')))  r' = (p = (k + 1 + c) mod 2, u = 0)
+   A'(s)  = sext11(wrap11(A_k(s) - A_k(r)))          r  = (p = (k + c) mod 2, u = 0)
+   B'(s') = sext11(wrap11(B_{k+1}(s') - B_{k+1}(r')))  r' = (p = (k + 1 + c) mod 2, u = 0)
    S(s, b) = A'(s) + g_k(s, b) + B'(s'(s, b))
    L_k = max over b = 1 of S  -  max over b = 0 of S
    x_k = sat8(L_k - a_k)
 
 Each ``S`` fits in 12 bits and is exact. ``x_k`` goes to the frame decoder.
 
+Flag search
+~~~~~~~~~~~
+
+The flags are found on the soft values of the same pass, while the backward recursion produces
+them, so that every frame pass has a window and the flags' own bits never need to be decided
+right. The flag 01111110 is a palindrome, so its cost does not depend on the direction of the
+search. For ``k`` = 0 to ``N`` - 8 the cost of reading a flag at ``k`` to ``k + 7`` is::
+
+   cost_k = min(255, sum over j = 0 to 7 of  max(0, -x_{k+j})  for flag bit j = 1
+                                             max(0,  x_{k+j})  for flag bit j = 0)
+
+which is zero when the signs of ``x`` spell the flag. The search takes the start flag at ``s``
+and the end flag at ``e``, with ``e >= s + 8``, that give the lowest ``cost_s + cost_e``. On a
+tie it takes the smallest ``s``, then the smallest ``e``. It gives ``fs = s + 7`` (the start
+flag's last bit) and ``fe = e`` (the end flag's first bit). A burst of fewer than 16 symbols has
+no pair, and then no flags.
+
+In the backward order this needs one register set for the best end so far, fed with
+``cost_{k+8}`` from an 8-deep delay line and replaced when the new cost is lower or equal, and one
+for the best pair, replaced when ``cost_k`` plus the best end's cost is lower or equal. The
+flags are published at the end of the backward recursion and hold until the next one ends.
+
 Frame decoder
 -------------
 
 The frame trellis has six states ``r`` = 0 to 5, the run of ones since the last zero. A zero goes
 to state 0. A one goes from ``r`` to ``min(r + 1, 5)``, except that inside the rule window a one
-from state 5 has no branch. The window is the open interval between the flags found by the
-previous iteration's flag search: ``fs < k < fe``, where ``fs`` is the symbol of the start flag's
-last bit and ``fe`` the symbol of the end flag's first bit. The first frame pass, and any pass
-after a search that did not find both flags, has no window.
+from state 5 has no branch. The window is the open interval between the flags that the flag
+search of the same iteration's demodulator pass found: ``fs < k < fe``. A burst without flags has
+no window.
 
 The branch metric is ``v_k`` for a one and 0 for a zero, with ``v_k = x_k >>> 3`` (-16 to 15).
 The recursions are those of the demodulator with ``A_0(r) = 0`` and ``B_N(r) = 0``, modulo 256
@@ -186,16 +207,17 @@ Metric spread and input scaling
 Modulo normalization needs every pair of compared values to lie less than half the modulus
 apart. Let ``G`` be the largest difference between two branch metrics of one step.
 
-* Demodulator: ``c`` lies in [-64, 64] and ``a_k`` in [-16, 15], so ``g`` lies in [-80, 79] and
-  ``G`` <= 159. Every state of a half is reached from any state of that half in two steps, so the
-  state spread within a half is at most ``2G`` = 318, and two candidates of one ACS differ by at
-  most ``3G`` = 477 < 512. ``A'`` and ``B'`` lie within +-318.
+* Demodulator: ``c`` lies in [-64, 64] and ``a_k`` in [-128, 0], so ``g`` lies in [-192, 64] and
+  ``G`` <= 256. Every state of a half is reached from any state of that half in two steps, so the
+  state spread within a half is at most ``2G`` = 512, and two candidates of one ACS differ by at
+  most ``3G`` = 768 < 1024. ``A'`` and ``B'`` lie within +-512, so ``S`` lies in [-1216, 1088].
 * Frame decoder: ``G`` = ``|v_k|`` <= 16. Every state is reached from any state in six steps (a
   zero is always allowed), so the state spread is at most ``6G`` = 96 and candidates differ by at
   most ``7G`` = 112 < 128.
 
-These bounds set the input scaling: samples shifted right by 4, the demodulator's a-priori value
-by 3 and the frame decoder's by 3. Full-scale samples (``I``, ``Q`` at -512) give ``i``, ``q`` =
+These bounds set the input scaling and the widths: samples shifted right by 4, the frame
+decoder's input by 3, and 11-bit demodulator metrics, so that the a-priori value enters the
+demodulator at full weight. Full-scale samples (``I``, ``Q`` at -512) give ``i``, ``q`` =
 -32 and stay within them. The reference model asserts both bounds, the state spread and the
 candidate difference, at every step of every recursion.
 
@@ -203,34 +225,31 @@ Check
 -----
 
 The check reads the hard decisions two a word, ``h_{2j}`` from bit 20 and ``h_{2j+1}`` from bit
-21 of sample word ``j``, for ``j`` = 0 to ``ceil(N/2) - 1``, bit ``2j`` first. A bit index of
-``N`` or more is ignored. Each bit ``h`` at index ``n`` passes through this machine, which starts
-in ``hunt`` with ``last8`` = all ones:
+21 of sample word ``j``, for ``j`` = 0 to ``ceil(N/2) - 1``, bit ``2j`` first. It takes the flags
+``fs`` and ``fe`` of the iteration whose decisions it reads, and uses only the bits strictly
+between them, so a flag bit that is still wrong does not stop a frame. Each bit ``h`` at index
+``n`` with ``fs < n < fe`` passes through this machine, which starts with ``ones`` = 0,
+``crc`` = 0xffff and ``count`` = 0:
 
 .. code-block:: text
 
-   last8 = (last8 << 1 | h) & 0xff
-   hunt:   if last8 == 0x7e: fs = n, ones = 0, crc = 0xffff, count = 0, go to data
-   data:   if ones == 5 and h == 1:      end of frame, fe = n - 6, go to done
-           elif ones == 5 and h == 0:    stuffed zero, dropped, ones = 0
-           else: ones = h ? ones + 1 : 0; push h into the destuffed stream
-   done:   nothing
+   if ones == 5 and h == 1:   six ones inside the frame, abort, no further bits
+   elif ones == 5:            stuffed zero, dropped, ones = 0
+   else:                      ones = h ? ones + 1 : 0; crc takes h; count = count + 1;
+                              h enters the payload delay
 
-The destuffed stream is delayed by 6 bits before the CRC and by 22 bits before the payload: at
-the end of frame the last 6 destuffed bits are the end flag's leading zero and five ones, and the
-16 before them the frame check sequence. ``count`` counts bits leaving the 6-bit delay. The CRC is
-the HDLC CRC-16 (reflected polynomial 0x8408, initial value 0xffff), one bit at a time::
+The CRC is the HDLC CRC-16 (reflected polynomial 0x8408, initial value 0xffff), one bit at a
+time::
 
    f = crc[0] xor bit;  crc = crc >> 1;  if f: crc = crc xor 0x8408
 
-The check passes at the end of frame when ``crc`` = 0xf0b8, the payload length ``P = count - 16``
-is a multiple of 8, and 8 <= ``P`` <= 224. It fails at the end of frame otherwise, and after the
-last bit if no end of frame was seen. Payload bit ``m`` (``m`` = 0 to ``P`` - 1) is bit ``m mod
-32`` of payload word ``m div 32``; the payload words are written to addresses 0 to 6 of the frame
-macro, bits 31:0, bits 47:32 zero, and the bits of the last word above ``P`` are zero.
-
-The flags found (``fs`` and ``fe``, valid only when the end of frame was seen) set the rule window
-of the next frame pass, whether or not the CRC passed.
+At ``n = fe`` the check passes when there was no abort, ``crc`` = 0xf0b8, the payload length
+``P = count - 16`` is a multiple of 8, and 8 <= ``P`` <= 224. It fails otherwise, and when the
+burst has no flags. The destuffed bits pass a 16-bit delay, so that the frame check sequence
+never leaves it. The bit leaving the delay as the ``m``-th is payload bit ``m``, which is bit ``m
+mod 32`` of payload word ``m div 32``. Payload words are written to addresses 0 to 6 of the frame
+macro, bits 31:0, bits 47:32 zero, and the bits of the last word above ``P`` are zero. Bits with
+``m`` >= 224 are not written, since such a frame fails.
 
 Iterations
 ----------
@@ -239,11 +258,13 @@ An iteration is a demodulator pass then a frame pass, each a forward recursion a
 recursion over the ``N`` symbols. The iteration cap (1 to 6) is sampled when the burst is handed
 to the engine, so a configuration write never changes a burst in progress.
 
-#. Iteration 1: demodulator forward and backward with ``y`` = 0, then a frame pass with no
-   window; the frame backward recursion writes ``h_k``.
+#. Iteration 1: demodulator forward and backward with ``y`` = 0, the flag search in the
+   backward recursion, then a frame pass with the window between the flags found; the frame
+   backward recursion writes ``h_k``.
 #. Iteration ``i`` >= 2: during the demodulator forward recursion the check scans the hard
-   decisions of iteration ``i - 1``. If it passes, the burst ends at once with ``i - 1``
-   iterations used. Otherwise its flags set the window of this iteration's frame pass.
+   decisions of iteration ``i - 1`` between the flags of iteration ``i - 1``. If it passes, the
+   burst ends at once with ``i - 1`` iterations used. Otherwise the iteration goes on as the
+   first, with the a-priori values that the last frame pass wrote.
 #. After the frame pass of the iteration at the cap, a final check scan follows. A pass gives a
    message with ``cap`` iterations used; a failure ends the burst as failed, counted and not sent.
 
@@ -262,9 +283,9 @@ Instance      Macro                             Word at address ``k``
 sample        ``RM_IHPSG13_1P_256x32_c2_bm_bist``  19:0 ``{Q_k, I_k}``; 20 ``h_{2k}``; 21
                                                 ``h_{2k+1}``; 31:22 zero
 demod A       ``RM_IHPSG13_1P_256x48_c2_bm_bist``  ``A_k(s)`` of ``s`` = 0 to 3 at bits
-                                                ``10s+9:10s``; 47:40 the a-priori value
+                                                ``11s+10:11s``; 47:44 ``y_k`` bits 7:4
 demod B       ``RM_IHPSG13_1P_256x48_c2_bm_bist``  ``A_k(s)`` of ``s`` = 4 to 7 at bits
-                                                ``10(s-4)+9:10(s-4)``; 47:40 zero
+                                                ``11(s-4)+10:11(s-4)``; 47:44 ``y_k`` bits 3:0
 frame         ``RM_IHPSG13_1P_256x48_c2_bm_bist``  ``A_k(r)`` at bits ``8r+7:8r``; or payload word
                                                 ``k`` (``k`` <= 6) in 31:0
 extrinsic     ``RM_IHPSG13_1P_256x16_c2_bm_bist``  7:0 ``x_k``; 15:8 ``y_k``
@@ -340,7 +361,7 @@ Signal             Width  Meaning
 ``tok_first``      1      first step of the recursion (loads the initial metrics)
 ``tok_last``       1      last step of the recursion
 ``tok_apri``       1      demodulator: the a-priori read is valid (iteration 2 on)
-``tok_window``     1      frame decoder: ``k`` lies inside the rule window
+``tok_window``     1      frame decoder: ``k`` lies inside the rule window (``fs < k < fe``)
 =================  =====  ==========================================================
 
 ``aisd_demod`` and ``aisd_frame`` each take their own token (``dm_tok_*``, ``fr_tok_*``), carry
@@ -353,7 +374,10 @@ end of each forward recursion. Its writes: ``dm_ab_we``, ``dm_ab_addr``, ``dm_a_
 ``dm_b_din[47:0]`` in the forward recursion; ``dm_ext_we``, ``dm_ext_addr``, ``x`` in bits 7:0
 (mask 7:0) in the backward recursion. Its data inputs are the sample capture register (``I`` and
 ``Q``), the extrinsic capture register bits 15:8 (forward) and the demod A and B capture registers
-(backward, the a-priori value from A 47:40).
+(backward, the a-priori value from A 47:44 and B 47:44). The flag search publishes ``dm_flags``
+(a pair was found), ``dm_fs[7:0]`` and ``dm_fe[7:0]`` once the backward recursion has drained, and
+holds them until the next backward recursion drains; ``busy`` covers the search. The sequencer
+forms ``tok_window`` from them, and hands them to the check when it starts a scan.
 
 ``aisd_frame`` writes ``fr_fm_we``, ``fr_fm_addr``, ``fr_fm_din[47:0]`` (frame metrics) and
 ``fr_a_we``, ``fr_a_addr``, ``x_k`` into A 47:40 (mask 47:40) in the forward recursion, and
@@ -365,12 +389,12 @@ demod A capture registers (backward).
 Check
 ~~~~~
 
-``ck_start`` clears the check and latches ``ck_len`` (``N``, 9 bits). ``ck_valid`` with
+``ck_start`` clears the check and latches ``ck_len`` (``N``, 9 bits), ``ck_flags``, ``ck_fs[7:0]``
+and ``ck_fe[7:0]`` (the flags of the iteration whose decisions it scans). ``ck_valid`` with
 ``ck_bits`` (bits 21:20 of the sample capture register) feeds it, one word
 a cycle in order. It writes ``ck_fm_we``, ``ck_fm_addr[2:0]``, ``ck_fm_din[31:0]``. ``ck_done``
-pulses once per scan, after its last bit or at the end of frame, with ``ck_pass``, ``ck_plen[7:0]``
-(``P``), ``ck_flags`` (end of frame seen), ``ck_fs[7:0]`` and ``ck_fe[7:0]``, held until the next
-``ck_start``.
+pulses once per scan, after its last bit, at ``fe`` or at an abort, with ``ck_pass`` and
+``ck_plen[7:0]`` (``P``), held until the next ``ck_start``.
 
 Engine ports
 ~~~~~~~~~~~~

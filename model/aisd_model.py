@@ -4,10 +4,10 @@ import signal
 import sys
 from dataclasses import dataclass, field
 
-DEMOD_BITS = 10
+DEMOD_BITS = 11
 FRAME_BITS = 8
-DEMOD_SPREAD = 318
-DEMOD_STEP = 80
+DEMOD_SPREAD = 512
+DEMOD_STEP = (-192, 64)
 FRAME_SPREAD = 96
 MAX_SYMBOLS = 256
 CRC_RESIDUE = 0xF0B8
@@ -99,6 +99,10 @@ def correlations(i, q):
     return (i + q, -i + q, -i - q, i - q)
 
 
+FLAG = (0, 1, 1, 1, 1, 1, 1, 0)
+FLAG_COST_MAX = 255
+
+
 @dataclass
 class DemodResult:
     x: list
@@ -106,6 +110,35 @@ class DemodResult:
     d_exact: int
     forward: list
     backward: list
+    flags: tuple = None
+    costs: list = None
+
+
+def flag_costs(x):
+    # cost of reading the flag at k..k+7: the soft values that disagree with it, summed and saturated
+    costs = []
+    for k in range(len(x) - 7):
+        total = 0
+        for j, bit in enumerate(FLAG):
+            value = x[k + j]
+            total += max(0, -value) if bit else max(0, value)
+        costs.append(min(total, FLAG_COST_MAX))
+    return costs
+
+
+def flag_search(x):
+    # the pair of non-overlapping flags with the lowest summed cost, the earliest start and then the
+    # earliest end on a tie; returns (fs, fe) or None when the burst holds no two flags
+    costs = flag_costs(x)
+    best = None
+    for s in range(len(costs)):
+        for e in range(s + 8, len(costs)):
+            total = costs[s] + costs[e]
+            if best is None or total < best[0]:
+                best = (total, s, e)
+    if best is None:
+        return None, costs
+    return (best[1] + 7, best[2]), costs
 
 
 def demod_pass(i_samples, q_samples, apriori):
@@ -148,7 +181,7 @@ def demod_pass(i_samples, q_samples, apriori):
             delta[h] = sext(best - half_max[h], bits)
             require(delta[h] == max(values) - half_max_exact[h], "demod forward k=%d half delta" % (k + 1))
             peak("demod half max step", abs(delta[h]))
-            require(-DEMOD_STEP <= delta[h] < DEMOD_STEP,
+            require(DEMOD_STEP[0] <= delta[h] <= DEMOD_STEP[1],
                     "demod forward k=%d half %d step %d" % (k + 1, h, delta[h]))
             half_max[h] = best
             half_max_exact[h] = max(values)
@@ -156,6 +189,7 @@ def demod_pass(i_samples, q_samples, apriori):
 
     d_exact = max(exact[s] for s in half_states(n, 0)) - max(exact[s] for s in half_states(n, 1))
     require(d_sum == d_exact, "demod half difference %d != %d" % (d_sum, d_exact))
+    peak("demod half difference", abs(d_exact))
     require(-(1 << 16) <= d_sum < (1 << 16), "demod half difference overflows 17 bits")
     c = 0 if d_sum >= 0 else 1
 
@@ -205,7 +239,8 @@ def demod_pass(i_samples, q_samples, apriori):
                     "demod backward k=%d half %d spread %d" % (k, h, max(values) - min(values)))
         backward[k] = list(metrics)
 
-    return DemodResult(x, c, d_exact, forward, backward)
+    flags, costs = flag_search(x)
+    return DemodResult(x, c, d_exact, forward, backward, flags, costs)
 
 
 # frame trellis, state r = run of ones
@@ -297,6 +332,7 @@ def frame_pass(x, window):
 class CheckResult:
     passed: bool = False
     end_seen: bool = False
+    abort: bool = False
     fs: int = 0
     fe: int = 0
     plen: int = 0
@@ -304,42 +340,35 @@ class CheckResult:
     payload: list = field(default_factory=list)
 
 
-def check_scan(hard):
+def check_scan(hard, flags):
+    # destuffing and CRC of the bits strictly between the flags that the flag search chose
     result = CheckResult()
-    last8 = 0xFF
-    state = "hunt"
+    if flags is None:
+        return result
+    result.fs, result.fe = flags
+    result.end_seen = True
     ones = 0
     crc = 0xFFFF
-    count = 0
     stream = []
-    for n, bit in enumerate(hard):
-        last8 = ((last8 << 1) | bit) & 0xFF
-        if state == "hunt":
-            if last8 == 0x7E:
-                result.fs = n
-                state = "data"
-        elif ones == 5 and bit == 1:
-            result.fe = n - 6
-            result.end_seen = True
+    for n in range(result.fs + 1, result.fe):
+        bit = hard[n]
+        if ones == 5 and bit == 1:
+            result.abort = True
             break
-        elif ones == 5:
+        if ones == 5:
             ones = 0
-        else:
-            ones = ones + 1 if bit else 0
-            stream.append(bit)
-            if len(stream) > 6:
-                delayed = stream[-7]
-                flip = (crc ^ delayed) & 1
-                crc >>= 1
-                if flip:
-                    crc ^= 0x8408
-                count += 1
+            continue
+        ones = ones + 1 if bit else 0
+        stream.append(bit)
+        flip = (crc ^ bit) & 1
+        crc >>= 1
+        if flip:
+            crc ^= 0x8408
 
     result.crc = crc
-    if not result.end_seen:
-        return result
-    result.plen = count - 16
-    result.passed = crc == CRC_RESIDUE and result.plen % 8 == 0 and 8 <= result.plen <= 224
+    result.plen = len(stream) - 16
+    result.passed = (not result.abort and crc == CRC_RESIDUE and result.plen % 8 == 0
+                     and 8 <= result.plen <= 224)
     if result.passed:
         words = [0] * ((result.plen + 31) // 32)
         for m in range(result.plen):
@@ -365,25 +394,26 @@ def decode(i_words, q_words, cap, keep=False):
     history = []
     y = [0] * n
     hard = None
-    window = None
+    flags = None
     for iteration in range(1, cap + 1):
         record = {"iteration": iteration, "window": None, "check": None}
         if iteration >= 2:
-            result = check_scan(hard)
+            result = check_scan(hard, flags)
             record["check"] = result
             if result.passed:
                 history.append(record)
                 return DecodeResult(True, iteration - 1, result, history)
-            window = (result.fs, result.fe) if result.end_seen else None
-        record["window"] = window
-        apriori = [value >> 3 for value in y] if iteration >= 2 else [0] * n
+        apriori = list(y) if iteration >= 2 else [0] * n
+        require(all(-128 <= value <= 0 for value in apriori), "a-priori value out of [-128, 0]")
         demod = demod_pass(i_samples, q_samples, apriori)
-        frame = frame_pass(demod.x, window)
+        flags = demod.flags
+        record["window"] = flags
+        frame = frame_pass(demod.x, flags)
         y, hard = frame.y, frame.h
         if keep:
             record.update(apriori=apriori, demod=demod, frame=frame)
         history.append(record)
-    result = check_scan(hard)
+    result = check_scan(hard, flags)
     history.append({"iteration": cap + 1, "window": None, "check": result, "final": True})
     return DecodeResult(result.passed, cap, result, history)
 
@@ -517,8 +547,9 @@ def trace(path, index, backward=False, out=sys.stdout):
               % (burst.number, n, burst.channel, burst.beam, cap))
 
     def check_line(label, check):
-        out.write("%s fs %d fe %d end %d pass %d P %d crc %04x\n"
-                  % (label, check.fs, check.fe, check.end_seen, check.passed, check.plen, check.crc))
+        out.write("%s fs %d fe %d flags %d abort %d pass %d P %d crc %04x\n"
+                  % (label, check.fs, check.fe, check.end_seen, check.abort, check.passed, check.plen,
+                     check.crc))
 
     for record in result.history:
         if record["check"] is not None:

@@ -1,6 +1,6 @@
 import numpy as np
 
-from aisd_model import PREDECESSORS, SUCCESSORS, check_scan
+from aisd_model import FLAG, FLAG_COST_MAX, PREDECESSORS, SUCCESSORS, check_scan
 
 # exact decoder over many bursts of one length, used to search noise realizations only.
 # Every burst it picks is decoded again by aisd_model, which checks the wrapped metrics.
@@ -45,6 +45,34 @@ def demod(i, q, a):
     return x
 
 
+def flags(x):
+    # flag search of aisd_model, over many bursts
+    count, n = x.shape
+    sign = np.where(np.array(FLAG) == 1, 1, -1)
+    cost = np.zeros((count, n - 7), dtype=np.int64)
+    for j in range(8):
+        cost += np.maximum(0, -sign[j] * x[:, j:n - 7 + j])
+    cost = np.minimum(cost, FLAG_COST_MAX)
+    m = n - 7
+    fs = np.full(count, -1)
+    fe = np.full(count, -1)
+    if m < 9:
+        return fs, fe
+    # lowest cost at e or later, the earliest such e
+    best_cost = np.empty((count, m), dtype=np.int64)
+    best_end = np.empty((count, m), dtype=np.int64)
+    best_cost[:, m - 1] = cost[:, m - 1]
+    best_end[:, m - 1] = m - 1
+    for e in range(m - 2, -1, -1):
+        take = cost[:, e] <= best_cost[:, e + 1]
+        best_cost[:, e] = np.where(take, cost[:, e], best_cost[:, e + 1])
+        best_end[:, e] = np.where(take, e, best_end[:, e + 1])
+    total = cost[:, :m - 8] + best_cost[:, 8:]
+    start = total.argmin(axis=1)
+    rows = np.arange(count)
+    return start + 7, best_end[rows, start + 8]
+
+
 def frame(x, inside):
     count, n = x.shape
     v = x >> 3
@@ -86,36 +114,36 @@ def iterations(i_words, q_words, cap):
     used = np.zeros(count, dtype=np.int64)
     active = np.ones(count, dtype=bool)
     y = np.zeros((count, n), dtype=np.int64)
-    inside = np.zeros((count, n), dtype=bool)
-    hard = None
+    hard = np.zeros((count, n), dtype=np.int64)
+    start = np.full(count, -1)
+    end = np.full(count, -1)
     positions = np.arange(n)
     previous = None
+
+    def passes(b):
+        found = None if start[b] < 0 else (int(start[b]), int(end[b]))
+        return check_scan([int(bit) for bit in hard[b]], found).passed
+
     for iteration in range(1, cap + 1):
         if iteration >= 2:
             for b in np.flatnonzero(active):
-                result = check_scan([int(bit) for bit in hard[b]])
-                if result.passed:
+                if passes(b):
                     used[b] = iteration - 1
                     active[b] = False
-                elif result.end_seen:
-                    inside[b] = (positions > result.fs) & (positions < result.fe)
-                else:
-                    inside[b] = False
-        # a burst whose a-priori values and window repeat will repeat its failed check
+        # a burst whose a-priori values repeat will repeat its failed check
         if previous is not None:
-            same = (y == previous[0]).all(axis=1) & (inside == previous[1]).all(axis=1)
-            active &= ~same
-        previous = (y.copy(), inside.copy())
+            active &= ~(y == previous).all(axis=1)
+        previous = y.copy()
         keep = np.flatnonzero(active)
         if keep.size == 0:
             return used
-        x = demod(i[keep], q[keep], y[keep] >> 3)
-        y_new, h_new = frame(x, inside[keep])
+        x = demod(i[keep], q[keep], y[keep])
+        start[keep], end[keep] = flags(x)
+        inside = (positions[None, :] > start[keep, None]) & (positions[None, :] < end[keep, None])
+        y_new, h_new = frame(x, inside)
         y[keep] = y_new
-        if hard is None:
-            hard = np.zeros((count, n), dtype=np.int64)
         hard[keep] = h_new
     for b in np.flatnonzero(active):
-        if check_scan([int(bit) for bit in hard[b]]).passed:
+        if passes(b):
             used[b] = cap
     return used

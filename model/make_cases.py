@@ -42,6 +42,7 @@ class Spec:
     fcs_tail_ones: int = 0
     unstuffed: bool = False
     flag_sigma: float = 0.0
+    flag_wrong: bool = False
     full_scale: bool = False
     nudges: tuple = ()
 
@@ -82,6 +83,14 @@ def make_burst(spec, index, nudges=None):
     return i, q, data, bits, flags
 
 
+def end_flag_wrong(made, cap):
+    # the first iteration's hard decisions misread the end flag
+    result = model.decode(made[0], made[1], cap, keep=True)
+    hard = result.history[0]["frame"].h
+    ends = made[4][8:]
+    return [hard[k] for k in ends] != list(burst.FLAG)
+
+
 def find(spec, cap):
     # scan seeds from spec.seed for the wanted outcome, the batch decoder first
     index = spec.seed
@@ -101,6 +110,8 @@ def find(spec, cap):
                 if outcome != used[j]:
                     raise SystemExit("batch decoder disagrees with the model at seed %d" % (index + j))
                 if spec.full_scale and not all(min(v) == -512 and max(v) == 511 for v in made[j][:2]):
+                    continue
+                if spec.flag_wrong and not end_flag_wrong(made[j], cap):
                     continue
                 return index + j, made[j]
         index += CHUNK
@@ -175,29 +186,32 @@ def basic_specs():
              beam=8),
         Spec(salt=106, seed=0, symbols=255, plen=160, sigma=60, channel=2, beam=21),
         Spec(salt=107, seed=0, symbols=230, plen=136, sigma=70, channel=0, beam=33),
-        Spec(salt=108, seed=142, sigma=100, ones=0.75, want=3, channel=3, beam=5),
-        # four iterations are rare, so this burst is one that the workload search came across
-        replace(WORKLOAD_TEMPLATE, seed=1057886, want=4, channel=1, beam=12),
-        Spec(salt=110, seed=278, sigma=95, ones=0.75, want=3, channel=2, beam=50),
+        # bursts of three to five iterations are rare, so these come from the workload search
+        replace(WORKLOAD_TEMPLATE, sigma=100, ones=0.9, seed=4002037, want=3, channel=3, beam=5),
+        replace(WORKLOAD_TEMPLATE, sigma=110, ones=0.9, seed=3032156, want=4, channel=1, beam=12),
+        replace(WORKLOAD_TEMPLATE, sigma=95, ones=0.75, seed=5040768, want=3, channel=2, beam=50),
         Spec(salt=111, seed=0, symbols=160, plen=64, sigma=140, want=FAIL, channel=0, beam=1),
         Spec(salt=112, seed=0, symbols=97, plen=24, sigma=55, channel=3, beam=62),
-        # five iterations, likewise
-        replace(WORKLOAD_TEMPLATE, seed=1170213, want=5, channel=2, beam=44),
+        replace(WORKLOAD_TEMPLATE, sigma=110, ones=0.9, seed=FIVE_SEED, nudges=FIVE_NUDGES, want=5, channel=2,
+                beam=44),
     ]
 
 
-# found by --search 6 COUNT with --sigma and --ones as listed, and --first-seed 1000000 for sigma 100, or 0
-# and 3000000 for sigma 130
+# found by --search 6 COUNT with --sigma and --ones as listed, and --first-seed 0 for sigma 110,
+# 1000000 for sigma 100 and 9000000 for sigma 105
 WORKLOAD_SIX = [
-    (100, 0.9, 1833645, ((5, 3),)),
-    (100, 0.9, 2933434, ((10, 326),)),
-    (100, 0.9, 3451303, ((5, 1), (10, 724))),
-    (100, 0.9, 3825679, ((30, 994), (5, 213))),
-    (100, 0.9, 3869082, ((5, 394), (30, 654))),
-    (130, 0.97, 639360, ((5, 16), (20, 74))),
-    (130, 0.97, 2044910, ((5, 51), (20, 212))),
-    (130, 0.97, 4127158, ((10, 184), (10, 767))),
+    (110, 0.9, 42985, ((10, 633),)),
+    (110, 0.9, 71308, ()),
+    (110, 0.9, 158842, ((5, 547),)),
+    (110, 0.9, 162664, ((5, 10), (10, 164))),
+    (100, 0.9, 1120559, ((20, 11),)),
+    (100, 0.9, 1197871, ((10, 97),)),
+    (100, 0.9, 1306004, ((10, 463),)),
+    (105, 0.9, 9026081, ((30, 259),)),
 ]
+# found by --search 5 1 --sigma 110 --first-seed 2000000
+FIVE_SEED = 2216485
+FIVE_NUDGES = ()
 WORKLOAD_TEMPLATE = Spec(salt=250, seed=0, sigma=100, ones=0.9, want=6)
 
 
@@ -227,7 +241,7 @@ def stuff_specs():
         Spec(salt=303, seed=0, plen=120, symbols=220, head_ones=5, tail_ones=7, fcs_tail_ones=5, sigma=50,
              channel=2, beam=11),
         Spec(salt=304, seed=0, plen=168, ones=0.85, sigma=55, channel=3, beam=12),
-        Spec(salt=350, seed=242919, sigma=80, flag_sigma=120, ones=0.9, want=3, channel=0, beam=13),
+        Spec(salt=350, seed=0, sigma=80, flag_sigma=120, ones=0.9, flag_wrong=True, channel=0, beam=13),
     ]
 
 
@@ -342,8 +356,8 @@ basic         6    13 bursts of 72 to 256 symbols and payloads of 8 to 224 bits,
                    in iteration 1, others in 3, 4 or 5 iterations, one failing
 basic_cap1    1    the bursts of basic with a cap of 1
 stuff         6    stuffed zeros right after the start flag, after the payload and right
-                   before the end flag, and a burst whose first hard decisions have the end
-                   flag's last bit wrong and that passes after 3 iterations
+                   before the end flag, and a burst whose hard decisions misread the end flag
+                   and that passes all the same, because the flag search reads soft values
 strong        6    bursts clipped at full scale, I and Q reaching -512 and 511
 malformed     6    an aborted burst, a one-word burst, orphan words, bursts of 300 and 257
                    words, a ``first`` inside an open burst, and three good bursts
