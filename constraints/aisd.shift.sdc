@@ -45,11 +45,14 @@ set_output_delay {*}$pclk_outside -max 10.0 $pclk_outputs
 set_output_delay {*}$pclk_outside -min 0.0 $pclk_outputs
 
 # crossings between clk and pclk
-# The clocks stay asynchronous in shift and every chain stays in one domain, so paths between them
-# are bounded in delay only.
-set_max_delay 7.44 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The clocks stay asynchronous in shift and every chain stays in one domain, so paths between
+# registers of the two are bounded in delay only.
+set_max_delay 7.44 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
 # as above, pclk to clk
-set_max_delay 7.44 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 7.44 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
+# Test mode bypasses the reset synchronizers, so rst_n reaches the pclk registers directly. The
+# tester holds it high while shifting and drives both clocks at 40 ns, so it is timed to them
+# as an input, with the budget that it has towards clk.
 # hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # as above, pclk to clk

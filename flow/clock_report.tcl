@@ -16,14 +16,8 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
-    set spef $build/$stage.spef
-    if {![file exists $spef] || [file mtime $spef] < [file mtime $build/$stage.odb]} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        write_spef $spef
-    }
-    read_spef $spef
-    set parasitics "extracted ($spef)"
+    read_extracted $stage
+    set parasitics "extracted, capacitance scaled per corner"
 } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
     set parasitics "global route estimate"

@@ -137,8 +137,9 @@ proc worst_slack {side corner} {
 
 proc report_timing_summary {tag} {
     global reports
+    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
     set summary [format "setup wns %s ns (slow), tns %.3f ns; hold wns %s ns (slow), %s ns (fast)" \
-        [worst_slack max slow] [sta::total_negative_slack_cmd max] [worst_slack min slow] [worst_slack min fast]]
+        [worst_slack max slow] $tns [worst_slack min slow] [worst_slack min fast]]
     puts "$tag timing: $summary"
     set handle [open $reports/$tag.timing.txt w]
     puts $handle $summary
@@ -176,4 +177,25 @@ proc report_worst_paths {tag count} {
             [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] [join $modules " "]]
     }
     close $handle
+}
+
+# Extraction with the kit's rules and the technology LEF's cut resistances, and the capacitance
+# scaled per corner, as sign-off reads it. A second session extracts, because extract_parasitics
+# rewrites the wires that it reads.
+proc read_extracted {stage} {
+    global build extraction_rules cut_resistance corner_cap_scale
+    set script [join [list \
+        {source $::env(FLOW_DIR)/common.tcl} \
+        "load_stage $stage" \
+        "foreach {layer ohms} {$cut_resistance} { \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms }" \
+        {define_process_corner -ext_model_index 0 X} \
+        "extract_parasitics -ext_model_file $extraction_rules" \
+        "write_spef $build/$stage.spef"] \n]
+    if {[catch {exec openroad -no_init << $script >& $build/logs/${stage}_extract.log} message]} {
+        flow_error "extraction of $stage failed: $message"
+    }
+    dict for {corner scale} $corner_cap_scale {
+        exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $build/$stage.spef > $build/$stage.$corner.spef
+        read_spef -corner $corner $build/$stage.$corner.spef
+    }
 }

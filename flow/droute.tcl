@@ -66,19 +66,9 @@ proc buffer_detours {round} {
 }
 
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
-    # A second session extracts, because extract_parasitics rewrites the wires it reads.
     save_stage 6_4_repair
-    set extraction [join [list \
-        {source $::env(FLOW_DIR)/common.tcl} \
-        {load_stage 6_4_repair} \
-        {define_process_corner -ext_model_index 0 X} \
-        "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" \
-        "write_spef $build/6_4_repair.spef"] \n]
-    if {[catch {exec openroad -no_init << $extraction >& $build/logs/6_4_extract.log} message]} {
-        flow_error "extraction failed: $message"
-    }
     estimate_parasitics -placement
-    read_spef $build/6_4_repair.spef
+    read_extracted 6_4_repair
     report_timing_summary 6_4_extracted_$round
     set slews [sta::max_slew_violation_count]
     set loads [sta::max_capacitance_violation_count]

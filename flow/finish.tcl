@@ -36,12 +36,8 @@ save_stage 6_final
 write_def $build/6_final.def
 write_verilog -remove_cells $fill_cells $build/6_final.v
 
-# Timing on extracted wires. Extraction rewrites the wires it reads, so it follows the saved database,
-# and the timer takes the parasitics from the written file.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+# timing on extracted wires
+read_extracted 6_final
 report_timing_summary 6_final
 report_tns -max -digits 3
 report_tns -min -digits 3

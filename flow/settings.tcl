@@ -105,6 +105,11 @@ set antenna_iterations 5
 set antenna_margin 10
 set route_antenna_rounds 3
 
+# extraction
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set corner_cap_scale {slow 1.12 fast 0.88}
+
 # route repair
 set route_repair_rounds 3
 set route_repair_slew_margin 40
