@@ -199,3 +199,14 @@ proc read_extracted {stage} {
         read_spef -corner $corner $build/$stage.$corner.spef
     }
 }
+
+# The functional constraints hold scan_en and test_mode at 0, which hides the shift paths between
+# flops. Hold is also repaired and judged with both at 1, as the shift mode has them.
+proc in_shift_mode {script} {
+    set ports [get_ports {scan_en test_mode}]
+    set_case_analysis 1 $ports
+    set failed [catch {uplevel 1 $script} result]
+    set_case_analysis 0 $ports
+    if {$failed} { error $result }
+    return $result
+}

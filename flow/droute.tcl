@@ -73,7 +73,11 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     set slews [sta::max_slew_violation_count]
     set loads [sta::max_capacitance_violation_count]
     puts "round $round: $slews slew and $loads capacitance violations"
-    if {$slews == 0 && $loads == 0 && [worst_slack max slow] >= 0 && [worst_slack min slow] >= 0 && [worst_slack min fast] >= 0} break
+    set hold [list [worst_slack min slow] [worst_slack min fast]]
+    set shift_hold [in_shift_mode { list [worst_slack min slow] [worst_slack min fast] }]
+    puts "round $round: shift hold [join $shift_hold { ns (slow), }] ns (fast)"
+    set held [expr {[lindex $hold 0] >= 0 && [lindex $hold 1] >= 0 && [lindex $shift_hold 0] >= 0 && [lindex $shift_hold 1] >= 0}]
+    if {$slews == 0 && $loads == 0 && [worst_slack max slow] >= 0 && $held} break
 
     set cells {}
     foreach inst [$block getInsts] {
@@ -90,6 +94,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     repair_timing -setup -setup_margin $route_repair_setup_margin
     repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    in_shift_mode { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent }
     detailed_placement
 
     set touched {}

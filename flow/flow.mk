@@ -27,7 +27,7 @@ OPENROAD_VERSION := $(shell $(OPENROAD) -version)
 SYNTH_HASH := $(call content,flow/synth.tcl flow/abc.script $(RTL_FILES),$(NUM_ENGINES) $(YOSYS_VERSION),kit synthesis)
 FLOORPLAN_HASH := $(call content,flow/common.tcl flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_SDC),$(SYNTH_HASH) $(OPENROAD_VERSION),kit floorplan macros pins scan)
 PDN_HASH := $(call content,flow/common.tcl flow/pdn.tcl,$(FLOORPLAN_HASH),power grid)
-GPL_HASH := $(call content,flow/common.tcl flow/place.tcl $(FLOW_SDC),$(PDN_HASH),placement)
+GPL_HASH := $(call content,flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC),$(PDN_HASH),placement)
 DPL_HASH := $(call content,flow/common.tcl flow/detail_place.tcl $(FLOW_SDC),$(GPL_HASH),placement)
 CTS_HASH := $(call content,flow/common.tcl flow/cts.tcl $(FLOW_SDC),$(DPL_HASH),clock tree)
 REPAIR_HASH := $(call content,flow/common.tcl flow/repair.tcl $(FLOW_SDC),$(CTS_HASH),clock tree timing repair)
@@ -35,7 +35,7 @@ GRT_HASH := $(call content,flow/common.tcl flow/groute.tcl $(FLOW_SDC),$(REPAIR_
 DRT_HASH := $(call content,flow/common.tcl flow/droute.tcl,$(GRT_HASH),clock tree routing route repair)
 FINAL_HASH := $(call content,flow/common.tcl flow/finish.tcl,$(DRT_HASH),kit finish)
 
-.PHONY: synth floorplan pdn place cts route gds clock-report check-floorplan flow-stamps
+.PHONY: synth floorplan pdn place cts route gds clock-report hold-share check-floorplan flow-stamps
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -109,6 +109,11 @@ CLOCK_STAGE ?= 6_final
 clock-report:
 	@$(FLOW_ENV) CLOCK_STAGE=$(CLOCK_STAGE) $(if $(INSERTION_LIMIT),INSERTION_LIMIT=$(INSERTION_LIMIT)) \
 		$(if $(SKEW_LIMIT),SKEW_LIMIT=$(SKEW_LIMIT)) taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit flow/clock_report.tcl
+
+# share of hold cells in the cell area of a saved stage
+hold-share:
+	@$(FLOW_ENV) $(if $(HOLD_STAGE),HOLD_STAGE=$(HOLD_STAGE)) $(if $(HOLD_SHARE_LIMIT),HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT)) \
+		$(OPENROAD) -no_init -exit flow/check_hold.tcl
 
 check-floorplan: $(BUILD)/5_dpl.odb
 	@$(FLOW_ENV) FLOW_SETTINGS=$(CHECK_SETTINGS) taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit flow/check_targets.tcl

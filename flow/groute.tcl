@@ -28,6 +28,7 @@ while {$round == 0 || ($round < 2 && ([worst_slack max slow] < 0 || [worst_slack
     repair_timing -setup -setup_margin 0.0
     repair_design -slew_margin $route_slew_margin
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    in_shift_mode { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent }
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/6_3_congestion_repair.rpt

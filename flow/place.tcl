@@ -11,4 +11,5 @@ global_connect
 
 estimate_parasitics -placement
 report_timing_summary 4_gpl
+source $::env(FLOW_DIR)/scan_stitch.tcl
 save_stage 4_gpl

@@ -30,6 +30,7 @@ report_timing_summary 6_2_setup
 set existing {}
 foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+in_shift_mode { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent }
 
 # Delay cells in front of a macro input are moved beside its pin, into the room that the
 # floorplan keeps there, so that the early macro clock does not move them back to the driver.

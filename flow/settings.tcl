@@ -96,6 +96,7 @@ set macro_clock_lead {0.4 0.6}
 set repair_setup_margin 0.1
 set hold_margin 0.05
 set hold_buffer_percent 10
+set hold_share_limit 10
 
 # routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
