@@ -21,6 +21,14 @@ cases-check:
 bench:
 	signoff run signoff/aisd.toml --only lock,design,bench --out build/signoff/bench
 
+# four-state simulation from reset; XRESET_BREAK=1 runs it on a copy of the RTL with the reset of
+# msg_tvalid removed, and it must then fail
+XRESET_BREAK ?=
+
+.PHONY: xreset
+xreset:
+	taskset -c $(FLOW_CPUS) scripts/xreset_sim $(if $(XRESET_BREAK),--break)
+
 CI_CHECKS ?= lock,design,bench,mutants
 
 ci-signoff:
@@ -36,6 +44,16 @@ signoff:
 
 clean:
 	rm -rf $(BUILD) build/signoff
+
+# scan shift through every chain on the gate-level netlist; SCAN_BREAK=N breaks chain N in a copy
+# of the netlist, and the run must then fail
+NETLIST ?= $(BUILD)/6_final.v
+SCAN_BREAK ?=
+
+.PHONY: scan-shift
+scan-shift:
+	taskset -c $(FLOW_CPUS) $(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) \
+	  --chains $(BUILD)/reports/scan_chains.txt --work $(BUILD)/scan_shift $(if $(SCAN_BREAK),--break $(SCAN_BREAK))
 
 # layout picture of the placed design
 picture: $(BUILD)/5_dpl.odb
