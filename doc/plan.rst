@@ -157,20 +157,22 @@ Flag search
 The flags are found on the soft values of the same pass, while the backward recursion produces
 them, so that every frame pass has a window and the flags' own bits never need to be decided
 right. The flag 01111110 is a palindrome, so its cost does not depend on the direction of the
-search. For ``k`` = 0 to ``N`` - 8 the cost of reading a flag at ``k`` to ``k + 7`` is::
+search. For ``k`` = 0 to ``N`` - 7 the cost of reading a flag at ``k`` to ``k + 7`` is::
 
    cost_k = min(255, sum over j = 0 to 7 of  max(0, -x_{k+j})  for flag bit j = 1
                                              max(0,  x_{k+j})  for flag bit j = 0)
 
-which is zero when the signs of ``x`` spell the flag. The search takes the start flag at ``s``
+which is zero when the signs of ``x`` spell the flag. ``x_N``, beyond the burst, is taken as 0,
+so that a burst may end on the end flag's sixth one. The search takes the start flag at ``s``
 and the end flag at ``e``, with ``e >= s + 8``, that give the lowest ``cost_s + cost_e``. On a
 tie it takes the smallest ``s``, then the smallest ``e``. It gives ``fs = s + 7`` (the start
-flag's last bit) and ``fe = e`` (the end flag's first bit). A burst of fewer than 16 symbols has
+flag's last bit) and ``fe = e`` (the end flag's first bit). A burst of fewer than 15 symbols has
 no pair, and then no flags.
 
-In the backward order this needs one register set for the best end so far, fed with
-``cost_{k+8}`` from an 8-deep delay line and replaced when the new cost is lower or equal, and one
-for the best pair, replaced when ``cost_k`` plus the best end's cost is lower or equal. The
+In the backward order this needs an 8-deep window of soft values that starts as zeros, one
+register set for the best end so far, fed with ``cost_{k+8}`` from an 8-deep delay line and
+replaced when the new cost is lower or equal, and one for the best pair, replaced when
+``cost_k`` plus the best end's cost is lower or equal. The
 flags are published at the end of the backward recursion and hold until the next one ends.
 
 Frame decoder

@@ -115,12 +115,13 @@ class DemodResult:
 
 
 def flag_costs(x):
-    # cost of reading the flag at k..k+7: the soft values that disagree with it, summed and saturated
+    # cost of reading the flag at k..k+7: the soft values that disagree with it, summed and saturated.
+    # The end flag's last bit may lie beyond the burst, where it costs nothing.
     costs = []
-    for k in range(len(x) - 7):
+    for k in range(len(x) - 6):
         total = 0
         for j, bit in enumerate(FLAG):
-            value = x[k + j]
+            value = x[k + j] if k + j < len(x) else 0
             total += max(0, -value) if bit else max(0, value)
         costs.append(min(total, FLAG_COST_MAX))
     return costs

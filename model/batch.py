@@ -49,11 +49,12 @@ def flags(x):
     # flag search of aisd_model, over many bursts
     count, n = x.shape
     sign = np.where(np.array(FLAG) == 1, 1, -1)
-    cost = np.zeros((count, n - 7), dtype=np.int64)
+    padded = np.concatenate([x, np.zeros((count, 1), dtype=x.dtype)], axis=1)
+    cost = np.zeros((count, n - 6), dtype=np.int64)
     for j in range(8):
-        cost += np.maximum(0, -sign[j] * x[:, j:n - 7 + j])
+        cost += np.maximum(0, -sign[j] * padded[:, j:n - 6 + j])
     cost = np.minimum(cost, FLAG_COST_MAX)
-    m = n - 7
+    m = n - 6
     fs = np.full(count, -1)
     fe = np.full(count, -1)
     if m < 9:
