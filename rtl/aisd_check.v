@@ -3,6 +3,9 @@ module aisd_check (
   input  wire       rst_n,
   input  wire       start,
   input  wire [8:0] len,
+  input  wire       flags,
+  input  wire [7:0] fs,
+  input  wire [7:0] fe,
   input  wire       in_valid,
   input  wire [1:0] in_bits,
   output wire       fm_we,
@@ -10,15 +13,8 @@ module aisd_check (
   output wire [31:0] fm_din,
   output wire       done,
   output wire       pass,
-  output wire [7:0] plen,
-  output wire       flags,
-  output wire [7:0] fs,
-  output wire [7:0] fe
+  output wire [7:0] plen
 );
-
-  localparam HUNT = 2'd0;
-  localparam DATA = 2'd1;
-  localparam STOP = 2'd2;
 
   function [15:0] crc_step;
     input [15:0] crc;
@@ -68,138 +64,127 @@ module aisd_check (
     end
   end
 
-  // flag search and destuffing, two bits a cycle
+  // flags of the scanned iteration
 
-  reg  [1:0] state;
+  reg        frame_flags;
+  reg  [7:0] frame_start;
+  reg  [7:0] frame_end;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_flags <= 1'b0;
+      frame_start <= 8'd0;
+      frame_end <= 8'd0;
+    end else if (start) begin
+      frame_flags <= flags;
+      frame_start <= fs;
+      frame_end <= fe;
+    end
+  end
+
+  // destuffing between the flags, two bits a cycle
+
+  wire [7:0] second_index = {word_index[7:1], 1'b1};
+  wire       inside_first = frame_flags && word_use[0] && word_index > frame_start && word_index < frame_end;
+  wire       inside_second = frame_flags && word_use[1] && second_index > frame_start && second_index < frame_end;
+  wire       reach_first = frame_flags && word_use[0] && word_index == frame_end;
+  wire       reach_second = frame_flags && word_use[1] && second_index == frame_end;
+
+  reg        stopped;
   reg  [2:0] ones;
-  reg  [7:0] recent;
   reg  [1:0] push_count;
   reg  [1:0] push_bits;
   reg        end_valid;
   reg        end_flags;
-  reg  [7:0] start_flag;
-  reg  [7:0] end_flag;
 
-  reg  [1:0] state_mid;
+  reg        stopped_mid;
   reg  [2:0] ones_mid;
-  reg  [7:0] recent_mid;
-  reg        found_first;
-  reg        stop_first;
+  reg        abort_first;
+  reg        ended_first;
   reg        push_first;
-  reg  [1:0] state_next;
+  reg        stopped_next;
   reg  [2:0] ones_next;
-  reg  [7:0] recent_next;
-  reg        found_second;
-  reg        stop_second;
+  reg        abort_second;
+  reg        ended_second;
   reg        push_second;
   reg        give_up;
 
   always @* begin
-    state_mid = state;
     ones_mid = ones;
-    recent_mid = recent;
-    found_first = 1'b0;
-    stop_first = 1'b0;
+    abort_first = 1'b0;
+    ended_first = 1'b0;
     push_first = 1'b0;
-    if (word_valid && word_use[0] && state != STOP) begin
-      recent_mid = {recent[6:0], word_bits[0]};
-      if (state == HUNT) begin
-        if ({recent[6:0], word_bits[0]} == 8'h7e) begin
-          found_first = 1'b1;
-          state_mid = DATA;
-        end
-      end else if (ones == 3'd5) begin
-        if (word_bits[0]) begin
-          stop_first = 1'b1;
-          state_mid = STOP;
+    if (word_valid && !stopped) begin
+      if (reach_first) begin
+        ended_first = 1'b1;
+      end else if (inside_first) begin
+        if (ones == 3'd5) begin
+          if (word_bits[0]) begin
+            abort_first = 1'b1;
+          end else begin
+            ones_mid = 3'd0;
+          end
         end else begin
-          ones_mid = 3'd0;
+          ones_mid = word_bits[0] ? ones + 3'd1 : 3'd0;
+          push_first = 1'b1;
         end
-      end else begin
-        ones_mid = word_bits[0] ? ones + 3'd1 : 3'd0;
-        push_first = 1'b1;
       end
     end
+    stopped_mid = stopped || abort_first || ended_first;
 
-    state_next = state_mid;
     ones_next = ones_mid;
-    recent_next = recent_mid;
-    found_second = 1'b0;
-    stop_second = 1'b0;
+    abort_second = 1'b0;
+    ended_second = 1'b0;
     push_second = 1'b0;
-    if (word_valid && word_use[1] && state_mid != STOP) begin
-      recent_next = {recent_mid[6:0], word_bits[1]};
-      if (state_mid == HUNT) begin
-        if ({recent_mid[6:0], word_bits[1]} == 8'h7e) begin
-          found_second = 1'b1;
-          state_next = DATA;
-        end
-      end else if (ones_mid == 3'd5) begin
-        if (word_bits[1]) begin
-          stop_second = 1'b1;
-          state_next = STOP;
+    if (word_valid && !stopped_mid) begin
+      if (reach_second) begin
+        ended_second = 1'b1;
+      end else if (inside_second) begin
+        if (ones_mid == 3'd5) begin
+          if (word_bits[1]) begin
+            abort_second = 1'b1;
+          end else begin
+            ones_next = 3'd0;
+          end
         end else begin
-          ones_next = 3'd0;
+          ones_next = word_bits[1] ? ones_mid + 3'd1 : 3'd0;
+          push_second = 1'b1;
         end
-      end else begin
-        ones_next = word_bits[1] ? ones_mid + 3'd1 : 3'd0;
-        push_second = 1'b1;
       end
     end
+    stopped_next = stopped_mid || abort_second || ended_second;
 
-    give_up = word_valid && word_final && state_next != STOP;
-    if (give_up) begin
-      state_next = STOP;
-    end
+    give_up = word_valid && word_final && !stopped_next;
   end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= HUNT;
+      stopped <= 1'b0;
       ones <= 3'd0;
-      recent <= 8'hff;
       push_count <= 2'd0;
       push_bits <= 2'b00;
       end_valid <= 1'b0;
       end_flags <= 1'b0;
-      start_flag <= 8'd0;
-      end_flag <= 8'd0;
     end else if (start) begin
-      state <= HUNT;
+      stopped <= 1'b0;
       ones <= 3'd0;
-      recent <= 8'hff;
       push_count <= 2'd0;
       push_bits <= 2'b00;
       end_valid <= 1'b0;
       end_flags <= 1'b0;
-      start_flag <= 8'd0;
-      end_flag <= 8'd0;
     end else begin
-      state <= state_next;
+      stopped <= stopped_next || give_up;
       ones <= ones_next;
-      recent <= recent_next;
       push_count <= {push_first && push_second, push_first ^ push_second};
       push_bits <= push_first ? word_bits : {1'b0, word_bits[1]};
-      end_valid <= stop_first || stop_second || give_up;
-      end_flags <= stop_first || stop_second;
-      if (found_first) begin
-        start_flag <= word_index;
-      end
-      if (found_second) begin
-        start_flag <= word_index + 8'd1;
-      end
-      if (stop_first) begin
-        end_flag <= word_index - 8'd6;
-      end
-      if (stop_second) begin
-        end_flag <= word_index - 8'd5;
-      end
+      end_valid <= abort_first || ended_first || abort_second || ended_second || give_up;
+      end_flags <= ended_first || ended_second;
     end
   end
 
-  // delay lines, crc and bit count
+  // crc, bit count and payload delay
 
-  reg  [21:0] delay;
+  reg  [15:0] delay;
   reg  [4:0]  fill;
   reg  [15:0] crc;
   reg  [7:0]  count;
@@ -208,17 +193,17 @@ module aisd_check (
   reg         end2_valid;
   reg         end2_flags;
 
-  wire        check_first = push_count != 2'd0 && fill >= 5'd6;
-  wire        check_second = push_count == 2'd2 && fill >= 5'd5;
-  wire        payload_first = push_count != 2'd0 && fill == 5'd22;
-  wire        payload_second = push_count == 2'd2 && fill >= 5'd21;
-  wire [15:0] crc_mid = check_first ? crc_step(crc, delay[5]) : crc;
-  wire [15:0] crc_next = check_second ? crc_step(crc_mid, delay[4]) : crc_mid;
+  wire        check_first = push_count != 2'd0;
+  wire        check_second = push_count == 2'd2;
+  wire        payload_first = push_count != 2'd0 && fill == 5'd16;
+  wire        payload_second = push_count == 2'd2 && fill >= 5'd15;
+  wire [15:0] crc_mid = check_first ? crc_step(crc, push_bits[0]) : crc;
+  wire [15:0] crc_next = check_second ? crc_step(crc_mid, push_bits[1]) : crc_mid;
   wire [5:0]  fill_sum = {1'b0, fill} + {4'd0, push_count};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      delay <= 22'd0;
+      delay <= 16'd0;
       fill <= 5'd0;
       crc <= 16'hffff;
       count <= 8'd0;
@@ -227,7 +212,7 @@ module aisd_check (
       end2_valid <= 1'b0;
       end2_flags <= 1'b0;
     end else if (start) begin
-      delay <= 22'd0;
+      delay <= 16'd0;
       fill <= 5'd0;
       crc <= 16'hffff;
       count <= 8'd0;
@@ -237,15 +222,15 @@ module aisd_check (
       end2_flags <= 1'b0;
     end else begin
       if (push_count == 2'd2) begin
-        delay <= {delay[19:0], push_bits[0], push_bits[1]};
+        delay <= {delay[13:0], push_bits[0], push_bits[1]};
       end else if (push_count == 2'd1) begin
-        delay <= {delay[20:0], push_bits[0]};
+        delay <= {delay[14:0], push_bits[0]};
       end
-      fill <= fill_sum > 6'd22 ? 5'd22 : fill_sum[4:0];
+      fill <= fill_sum > 6'd16 ? 5'd16 : fill_sum[4:0];
       crc <= crc_next;
-      count <= count + {7'd0, check_first} + {7'd0, check_second};
+      count <= count + {6'd0, push_count};
       payload_count <= {payload_first && payload_second, payload_first ^ payload_second};
-      payload_bits <= payload_first ? {delay[20], delay[21]} : {1'b0, delay[20]};
+      payload_bits <= payload_first ? {delay[14], delay[15]} : {1'b0, delay[14]};
       end2_valid <= end_valid;
       end2_flags <= end_flags;
     end
@@ -260,13 +245,11 @@ module aisd_check (
   reg  [2:0]  write_address;
   reg  [31:0] write_data;
   reg         end3_valid;
-  reg         end3_flags;
   reg         verdict_pass;
   reg  [7:0]  verdict_length;
   reg         done_pulse;
   reg         result_pass;
   reg  [7:0]  result_length;
-  reg         result_flags;
 
   wire [4:0]  position_second = position + 5'd1;
   wire [31:0] word_first = word | ({31'd0, payload_count != 2'd0 && payload_bits[0]} << position);
@@ -285,13 +268,11 @@ module aisd_check (
       write_address <= 3'd0;
       write_data <= 32'd0;
       end3_valid <= 1'b0;
-      end3_flags <= 1'b0;
       verdict_pass <= 1'b0;
       verdict_length <= 8'd0;
       done_pulse <= 1'b0;
       result_pass <= 1'b0;
       result_length <= 8'd0;
-      result_flags <= 1'b0;
     end else if (start) begin
       word <= 32'd0;
       position <= 5'd0;
@@ -300,13 +281,11 @@ module aisd_check (
       write_address <= 3'd0;
       write_data <= 32'd0;
       end3_valid <= 1'b0;
-      end3_flags <= 1'b0;
       verdict_pass <= 1'b0;
       verdict_length <= 8'd0;
       done_pulse <= 1'b0;
       result_pass <= 1'b0;
       result_length <= 8'd0;
-      result_flags <= 1'b0;
     end else begin
       write_enable <= 1'b0;
       if (full_first) begin
@@ -336,7 +315,6 @@ module aisd_check (
       end
 
       end3_valid <= end2_valid;
-      end3_flags <= end2_flags;
       if (end2_valid) begin
         verdict_pass <= end2_flags && frame_good;
         verdict_length <= end2_flags ? count - 8'd16 : 8'd0;
@@ -345,7 +323,6 @@ module aisd_check (
       if (end3_valid) begin
         result_pass <= verdict_pass;
         result_length <= verdict_length;
-        result_flags <= end3_flags;
       end
     end
   end
@@ -356,8 +333,5 @@ module aisd_check (
   assign done = done_pulse;
   assign pass = result_pass;
   assign plen = result_length;
-  assign flags = result_flags;
-  assign fs = start_flag;
-  assign fe = end_flag;
 
 endmodule

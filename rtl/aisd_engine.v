@@ -62,6 +62,9 @@ module aisd_engine (
     wire fr_enable;
     wire dm_busy;
     wire fr_busy;
+    wire dm_flags;
+    wire [7:0] dm_fs;
+    wire [7:0] dm_fe;
     wire [2:0] msg_iterations;
     wire [7:0] msg_plen;
 
@@ -76,14 +79,17 @@ module aisd_engine (
         .pk_done(pk_done),
         .dm_busy(dm_busy),
         .fr_busy(fr_busy),
+        .dm_flags(dm_flags),
+        .dm_fs(dm_fs),
+        .dm_fe(dm_fe),
         .ck_done(ck_done),
         .ck_pass(ck_pass),
-        .ck_flags(ck_flags),
         .ck_plen(ck_plen),
-        .ck_fs(ck_fs),
-        .ck_fe(ck_fe),
         .ck_start(ck_start),
         .ck_len(ck_len),
+        .ck_flags(ck_flags),
+        .ck_fs(ck_fs),
+        .ck_fe(ck_fe),
         .ck_valid(ck_valid),
         .smp_re(smp_re),
         .a_re(a_re),
@@ -204,6 +210,9 @@ module aisd_engine (
         .ext_we(dm_ext_we),
         .ext_addr(dm_ext_addr),
         .ext_x(dm_ext_x),
+        .flags(dm_flags),
+        .fs(dm_fs),
+        .fe(dm_fe),
         .busy(dm_busy)
     );
 
@@ -256,6 +265,9 @@ module aisd_engine (
         .rst_n(rst_n),
         .start(ck_start),
         .len(ck_len),
+        .flags(ck_flags),
+        .fs(ck_fs),
+        .fe(ck_fe),
         .in_valid(ck_valid),
         .in_bits(smp_rdata[21:20]),
         .fm_we(ck_fm_we),
@@ -263,10 +275,7 @@ module aisd_engine (
         .fm_din(ck_fm_din),
         .done(ck_done),
         .pass(ck_pass),
-        .plen(ck_plen),
-        .flags(ck_flags),
-        .fs(ck_fs),
-        .fe(ck_fe)
+        .plen(ck_plen)
     );
 
     // the schedule gives each macro one user a cycle, so a write enable selects the port

@@ -9,14 +9,17 @@ module aisd_seq (
     input wire pk_done,
     input wire dm_busy,
     input wire fr_busy,
+    input wire dm_flags,
+    input wire [7:0] dm_fs,
+    input wire [7:0] dm_fe,
     input wire ck_done,
     input wire ck_pass,
-    input wire ck_flags,
     input wire [7:0] ck_plen,
-    input wire [7:0] ck_fs,
-    input wire [7:0] ck_fe,
     output reg ck_start,
     output wire [8:0] ck_len,
+    output wire ck_flags,
+    output wire [7:0] ck_fs,
+    output wire [7:0] ck_fe,
     output reg ck_valid,
     output wire smp_re,
     output wire a_re,
@@ -235,6 +238,12 @@ module aisd_seq (
 
     assign ck_len = length;
 
+    // the demodulator holds its flags until its next backward recursion drains, so a scan in
+    // a demodulator forward recursion takes those of the iteration before
+    assign ck_flags = dm_flags;
+    assign ck_fs = dm_fs;
+    assign ck_fe = dm_fe;
+
     // iteration and index
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -315,7 +324,7 @@ module aisd_seq (
         tok_first <= token_first;
         tok_last <= token_last;
         tok_apri <= token_apri;
-        tok_window <= token_apri & ck_flags & (token_k > ck_fs) & (token_k < ck_fe);
+        tok_window <= dm_flags & (token_k > dm_fs) & (token_k < dm_fe);
     end
 
     // clock gate enables
