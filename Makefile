@@ -4,7 +4,7 @@ BUILD ?= build/aisd
 THREADS ?= 8
 PYTHON ?= python3
 
-.PHONY: all picture cases cases-check bench ci ci-signoff ci-early signoff clean
+.PHONY: all picture cases cases-check bench ci ci-signoff ci-early signoff own-checks clean
 
 all: place
 
@@ -29,7 +29,7 @@ XRESET_BREAK ?=
 xreset:
 	taskset -c $(FLOW_CPUS) scripts/xreset_sim $(if $(XRESET_BREAK),--break)
 
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-signoff:
 	signoff run signoff/aisd.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci
@@ -39,8 +39,18 @@ ci-early: place
 
 ci: cases-check ci-signoff place check-floorplan ci-early
 
-signoff:
-	signoff run signoff/aisd.toml -j $(THREADS)
+# every sign-off check on a build from scratch, then the project's own checks; signoff's verdict
+# and the own checks' results are both printed, and either failing fails the target
+OWN_CHECKS = check-floorplan clock-report hold-share scan-shift xreset
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+signoff: gds
+	@status=0; signoff run signoff/aisd.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD) build/signoff
@@ -55,7 +65,8 @@ scan-shift:
 	taskset -c $(FLOW_CPUS) $(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) \
 	  --chains $(BUILD)/reports/scan_chains.txt --work $(BUILD)/scan_shift $(if $(SCAN_BREAK),--break $(SCAN_BREAK))
 
-# layout picture of the placed design
-picture: $(BUILD)/5_dpl.odb
-	cd /tmp && QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(abspath $(BUILD)/5_dpl.odb) \
-	  PICTURE_PNG=$(abspath $(BUILD)/placed.png) openroad -no_init -exit $(abspath flow/picture.tcl)
+# layout picture of a saved stage, with the signal routing once routed
+PICTURE_STAGE ?= 5_dpl
+picture: $(BUILD)/$(PICTURE_STAGE).odb
+	cd /tmp && QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(abspath $(BUILD)/$(PICTURE_STAGE).odb) \
+	  PICTURE_PNG=$(abspath $(BUILD)/$(PICTURE_STAGE).png) openroad -no_init -exit $(abspath flow/picture.tcl)

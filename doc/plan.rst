@@ -34,9 +34,10 @@ Unit                      Function
 ``aisd_engine``           one burst at a time: sequencer, demodulator, frame decoder, check,
                           five macros, three clock gates
 ``aisd_seq``              phase sequencer, addresses, iteration count, early stop
-``aisd_demod``            eight-state max-log forward-backward pass over the GMSK phase trellis
+``aisd_demod``            eight-state max-log forward-backward pass over the GMSK phase trellis,
+                          soft flag search
 ``aisd_frame``            six-state max-log forward-backward pass over the run of ones
-``aisd_check``            flag search, destuffing, CRC-16, payload words
+``aisd_check``            destuffing and CRC-16 between the flags, payload words
 ``aisd_packer``           round robin over finished engines, header and payload words, two-entry
                           output buffer
 ``aisd_regs``             APB3 slave (``pclk``), configuration and counters (``clk``), the
@@ -149,7 +150,8 @@ and their successors in half ``c`` at step ``k + 1``::
    L_k = max over b = 1 of S  -  max over b = 0 of S
    x_k = sat8(L_k - a_k)
 
-Each ``S`` fits in 12 bits and is exact. ``x_k`` goes to the frame decoder.
+Each ``S`` fits in 12 bits and is exact, and ``L_k`` in 13. ``x_k`` goes to the frame
+decoder.
 
 Flag search
 ~~~~~~~~~~~
@@ -311,6 +313,10 @@ final check                 read 0 to                          write
                             ``ceil(N/2)-1``                    payload
 pack                                                           read 0 to 6
 ==========================  ==================  =============  ===========  ===========
+
+The frame pass writes ``x_k`` over demod A bits 47:40, which hold ``y_k`` bits 7:4 and the top
+of ``A_k(3)`` during the demodulator pass. Both are dead by then, since the next forward recursion
+writes every word again before the backward recursion reads it.
 
 No result depends on a macro's contents before they are written for the current burst: the
 demodulator reads ``y`` only from iteration 2, after the frame backward recursion of iteration 1
@@ -529,7 +535,7 @@ Timing
 
 The add-compare-select loops cannot be pipelined or interleaved, since each step needs the
 previous one. The demodulator loop closes in one period at the slow corner: clock to output
-0.45 ns, two 10-bit additions side by side, the modulo compare and the select, and scan-flop setup
+0.45 ns, two 11-bit additions side by side, the modulo compare and the select, and scan-flop setup
 of 0.35 ns, with 0.22 ns of uncertainty and 5% derate, leaves 5.0 ns for the logic. The metric
 register drives the loop only; a staging register drives the write buses to the macros and the
 soft-output pipeline.
