@@ -281,38 +281,38 @@ Memories
 Each engine has five single-port macros with bit masks. A mask bit of 1 enables the write of that
 data bit. ``A_DLY`` is tied to 1, the BIST port is tied off and unused mask bits are 1.
 
-============  ================================  ==============================================
-Instance      Macro                             Word at address ``k``
-============  ================================  ==============================================
+============  ===================================  ==============================================
+Instance      Macro                                Word at address ``k``
+============  ===================================  ==============================================
 sample        ``RM_IHPSG13_1P_256x32_c2_bm_bist``  19:0 ``{Q_k, I_k}``; 20 ``h_{2k}``; 21
-                                                ``h_{2k+1}``; 31:22 zero
+                                                   ``h_{2k+1}``; 31:22 zero
 demod A       ``RM_IHPSG13_1P_256x48_c2_bm_bist``  ``A_k(s)`` of ``s`` = 0 to 3 at bits
-                                                ``11s+10:11s``; 47:44 ``y_k`` bits 7:4
+                                                   ``11s+10:11s``; 47:44 ``y_k`` bits 7:4
 demod B       ``RM_IHPSG13_1P_256x48_c2_bm_bist``  ``A_k(s)`` of ``s`` = 4 to 7 at bits
-                                                ``11(s-4)+10:11(s-4)``; 47:44 ``y_k`` bits 3:0
+                                                   ``11(s-4)+10:11(s-4)``; 47:44 ``y_k`` bits 3:0
 frame         ``RM_IHPSG13_1P_256x48_c2_bm_bist``  ``A_k(r)`` at bits ``8r+7:8r``; or payload word
-                                                ``k`` (``k`` <= 6) in 31:0
+                                                   ``k`` (``k`` <= 6) in 31:0
 extrinsic     ``RM_IHPSG13_1P_256x16_c2_bm_bist``  7:0 ``x_k``; 15:8 ``y_k``
-============  ================================  ==============================================
+============  ===================================  ==============================================
 
 Each macro is accessed at most once a cycle. The schedule:
 
-==========================  ==================  =============  ===========  ===========
-Phase (``k`` order)         sample              demod A, B     frame        extrinsic
-==========================  ==================  =============  ===========  ===========
+==========================  ==================  ================  ===========  =============
+Phase (``k`` order)         sample              demod A, B        frame        extrinsic
+==========================  ==================  ================  ===========  =============
 load                        write ``k``
-demod forward (rising)      read ``k``, check   write ``A_k``, write        read ``y_k``
-                                                ``y_k`` in A   payload      (15:8, from
-                                                               (check)      iteration 2)
-demod backward (falling)    read ``k``          read ``k``                  write ``x_k``
-frame forward (rising)                          write ``x_k``  write        read ``x_k``
-                                                in A 47:40     ``A_k``
-frame backward (falling)    write ``h_k``                      read ``k``   write ``y_k``
-                            (word ``k/2``)      A 47:40
-final check                 read 0 to                          write
-                            ``ceil(N/2)-1``                    payload
-pack                                                           read 0 to 6
-==========================  ==================  =============  ===========  ===========
+demod forward (rising)      read ``k``, check   write ``A_k``,    write        read ``y_k``
+                                                write ``y_k``     payload      (15:8, from
+                                                                  (check)      iteration 2)
+demod backward (falling)    read ``k``          read ``k``                     write ``x_k``
+frame forward (rising)                          write ``x_k``     write        read ``x_k``
+                                                in A 47:40        ``A_k``
+frame backward (falling)    write ``h_k``       read A 47:40      read ``k``   write ``y_k``
+                            (word ``k/2``)
+final check                 read 0 to                             write
+                            ``ceil(N/2)-1``                       payload
+pack                                                              read 0 to 6
+==========================  ==================  ================  ===========  =============
 
 The frame pass writes ``x_k`` over demod A bits 47:40, which hold ``y_k`` bits 7:4 and the top
 of ``A_k(3)`` during the demodulator pass. Both are dead by then, since the next forward recursion
@@ -407,27 +407,27 @@ pulses once per scan, after its last bit, at ``fe`` or at an abort, with ``ck_pa
 Engine ports
 ~~~~~~~~~~~~
 
-=========================  ===  =====  ============================================================
-Port                       Dir  Width  Meaning
-=========================  ===  =====  ============================================================
-``clk``, ``rst_n``         in   1      clock, synchronized reset
-``scan_en``                in   1      test enable of the clock gates
-``eng_free``               out  1      engine idle, may be claimed (register output)
-``ld_claim``               in   1      the loader takes the engine for a new burst
-``ld_we``                  in   1      sample write
-``ld_addr``, ``ld_data``   in   8, 20  sample address and ``{Q, I}``
-``ld_start``               in   1      burst complete: ``ld_len`` (9), ``ld_tag`` (8), ``ld_burst``
-                                       (8) valid; ``cfg_cap`` (3) sampled
-``ld_abort``               in   1      burst dropped, engine returns to idle
-``msg_ready``              out  1      a message is waiting
-``msg_header``             out  32     its header word
-``msg_words``              out  3      its payload words, 1 to 7
-``pk_rd_en``, ``pk_rd_addr``  in  1, 3  payload word read
-``pk_rd_data``             out  32     read data, valid two cycles after ``pk_rd_en``
-``pk_done``                in   1      message taken, engine returns to idle
-``eng_fail``               out  1      burst ended at the cap without a pass (pulse)
-``eng_busy``               out  1      not idle
-=========================  ===  =====  ============================================================
+============================  ===  =====  ============================================================
+Port                          Dir  Width  Meaning
+============================  ===  =====  ============================================================
+``clk``, ``rst_n``            in   1      clock, synchronized reset
+``scan_en``                   in   1      test enable of the clock gates
+``eng_free``                  out  1      engine idle, may be claimed (register output)
+``ld_claim``                  in   1      the loader takes the engine for a new burst
+``ld_we``                     in   1      sample write
+``ld_addr``, ``ld_data``      in   8, 20  sample address and ``{Q, I}``
+``ld_start``                  in   1      burst complete: ``ld_len`` (9), ``ld_tag`` (8), ``ld_burst``
+                                          (8) valid; ``cfg_cap`` (3) sampled
+``ld_abort``                  in   1      burst dropped, engine returns to idle
+``msg_ready``                 out  1      a message is waiting
+``msg_header``                out  32     its header word
+``msg_words``                 out  3      its payload words, 1 to 7
+``pk_rd_en``, ``pk_rd_addr``  in   1, 3   payload word read
+``pk_rd_data``                out  32     read data, valid two cycles after ``pk_rd_en``
+``pk_done``                   in   1      message taken, engine returns to idle
+``eng_fail``                  out  1      burst ended at the cap without a pass (pulse)
+``eng_busy``                  out  1      not idle
+============================  ===  =====  ============================================================
 
 Loader
 ------
@@ -474,18 +474,18 @@ opens every gate.
 Resets
 ~~~~~~
 
-========  ======================================================================  ===========
-Reset     What it alone does                                                      Minimum
-========  ======================================================================  ===========
-``rst_n`` clears every ``clk`` register: engines (bursts in progress are lost),   40 ns
-          loader, packer, counters and the configuration (cap 6, enable 1).
-          ``smp_ready`` and ``msg_tvalid`` are low while it is asserted. The
-          ``pclk`` side sees the ``clk`` domain in reset and ends any access that
-          needs it with ``apb_pslverr``.
-``presetn`` clears the APB interface only. ``apb_pready`` is low while it is     40 ns
-          asserted. No setting changes; a CTRL write that it interrupts either
-          takes effect entirely or not at all.
-========  ======================================================================  ===========
+===========  ======================================================================  ===========
+Reset        What it alone does                                                      Minimum
+===========  ======================================================================  ===========
+``rst_n``    clears every ``clk`` register: engines (bursts in progress are lost),   40 ns
+             loader, packer, counters and the configuration (cap 6, enable 1).
+             ``smp_ready`` and ``msg_tvalid`` are low while it is asserted. The
+             ``pclk`` side sees the ``clk`` domain in reset and ends any access
+             that needs it with ``apb_pslverr``.
+``presetn``  clears the APB interface only. ``apb_pready`` is low while it is        40 ns
+             asserted. No setting changes; a CTRL write that it interrupts either
+             takes effect entirely or not at all.
+===========  ======================================================================  ===========
 
 Both are asserted asynchronously and released through a two-flop synchronizer of their own
 domain. ``rst_n`` also drives the ``clk`` domain's reset status into ``pclk``: the output of the
@@ -499,18 +499,18 @@ it. ``test_mode`` bypasses both synchronizers.
 Crossings
 ~~~~~~~~~
 
-============================  =======================  =========================================
-Crossing                      Scheme                   Note
-============================  =======================  =========================================
-``req`` (``pclk`` to ``clk``)  two-flop synchronizer   level request of a ``clk`` access
-``ack`` (``clk`` to ``pclk``)  two-flop synchronizer   level acknowledge
-access word (write, select,   held data                stable from before ``req`` rises until
-write data)                                            after ``ack`` is seen; not cleared by
-                                                       ``presetn``
-snapshot word                 held data                captured before ``ack`` rises, no reset,
-                                                       held until ``req`` falls
-``clk`` reset status          reset synchronizer       asserted asynchronously
-============================  =======================  =========================================
+===============================  =======================  =========================================
+Crossing                         Scheme                   Note
+===============================  =======================  =========================================
+``req`` (``pclk`` to ``clk``)    two-flop synchronizer    level request of a ``clk`` access
+``ack`` (``clk`` to ``pclk``)    two-flop synchronizer    level acknowledge
+access word (write, select,      held data                stable from before ``req`` rises until
+write data)                                               after ``ack`` is seen; not cleared by
+                                                          ``presetn``
+snapshot word                    held data                captured before ``ack`` rises, no reset,
+                                                          held until ``req`` falls
+``clk`` reset status             reset synchronizer       asserted asynchronously
+===============================  =======================  =========================================
 
 A ``clk`` access runs as a four-phase handshake. The ``pclk`` side loads the access word, raises
 ``req`` and waits. The ``clk`` side sees ``req`` rise, performs the write (clamping the cap to 1
@@ -567,7 +567,10 @@ macros              15         870,496
 ==================  =========  ============  =================
 
 Scan replacement (4,813 flip-flops) and one tie cell for each tied macro pin (5,128) bring the
-placed count to 47,902 cells. The architecture's estimate was about 30,000 cells; an engine came
+placed count to 47,902 cells. The 11-bit demodulator and the flag search of review findings D1
+and D4 then took an engine to 14,598 cells (``aisd_demod`` 9,181) and the block to 46,525 at
+synthesis, 53,322 placed and 54,869 routed (run ``route-2``). The architecture's estimate was
+about 30,000 cells; an engine came
 out at 12,900 cells against the 10,000 assumed. ``NUM_ENGINES`` is 3. Two engines would come
 nearer the estimate (about 33,000 placed cells), but they give 2 x 134.4 MHz / 6,680 = 40,200
 bursts a second against the 58,000 required, and their outline is too narrow for a slice's north
@@ -585,21 +588,22 @@ A and the extrinsic macro east of demod B. The loader is a column on the west ed
 a column on the east edge; ``aisd_regs`` sits at the north edge east of the top slice's north row,
 with the APB pins above it.
 
-Derived sizes (run ``place-2``), from 644,399 um2 of cells after scan replacement and 870,496 um2
-of macros at 52%:
+Derived sizes (run ``route-2``), from the cells after scan replacement (727,471 um2 with ties) and
+870,496 um2 of macros at 52%:
 
 =================================  ================================================
 Item                               Size
 =================================  ================================================
-core                               2,094.72 x 1,387.26 um (ratio 1.500)
-die                                2,114.88 x 1,409.94 um
+core                               2,151.36 x 1,425.06 um (ratio 1.510)
+die                                2,171.52 x 1,447.74 um (ratio 1.500)
 macro rows                         118.78 um high; north row 1,670 um long
-band of logic in each slice        about 225 um high (core height less six rows,
+band of logic in each slice        about 237 um high (core height less six rows,
                                    divided by three)
 vertical channel between macros    30.24 um, no rows (half of it is halo)
 keep-out along each pin edge       3.78 um hard, then 18.9 um at 50% density for the
                                    delay cells at the macro inputs
-utilization                        52.13% at the floorplan, 53.16% after placement
+utilization                        52.12% at the floorplan, 53.24% after placement,
+                                   54.53% routed
 =================================  ================================================
 
 The clock enters at the southwest corner. A buffered trunk with double width and spacing runs up

@@ -21,4 +21,8 @@ place-2    5579859   detailed        +0.911     0.000     -0.699 / -0.284       
 route-1    5579859   GDS, sign-off   -1.553     -23.64    -0.0002 fast (func)      0         0      cells 704,844 um2, die
                      of timing and                                                                    2,981,900 um2
                      layout
+route-2    9623e1e   GDS, scan       +0.543     0.000     +0.116 / +0.037          0         0      cells 801,264 um2, die
+                     (flow's own)                                                                     3,143,800 um2, 54.53%
+signoff-1  e1712f5   every check     +0.697     0.000     +0.151 / +0.062 (func),  0         0      as route-2
+                     on route-2                           +0.017 fast (shift)
 =========  ========  ==============  =========  ========  =======================  ========  =====  ============================
