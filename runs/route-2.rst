@@ -44,7 +44,9 @@ Sign-off
 
 Every check passed or had nothing to judge, but for ``record`` (no row yet in runs/signoff.csv)
 and two rows of signoff/pending left over from route-1, under which nothing failed any more.
-Both were settled for the next run (``signoff-2``, with ``--record``).
+Both were settled for the next run, ``signoff-2`` (``--record``, commit a644e35), which gave
+``SIGNOFF PASS aisd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`` with
+the same figures and wrote runs/signoff.csv.
 
 ======  ======  ============  ============  ==========================================
 Mode    Corner  Setup (ns)    Hold (ns)     Worst setup path

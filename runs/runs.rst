@@ -25,4 +25,6 @@ route-2    9623e1e   GDS, scan       +0.543     0.000     +0.116 / +0.037       
                      (flow's own)                                                                     3,143,800 um2, 54.53%
 signoff-1  e1712f5   every check     +0.697     0.000     +0.151 / +0.062 (func),  0         0      as route-2
                      on route-2                           +0.017 fast (shift)
+signoff-2  a644e35   every check,    +0.697     0.000     as signoff-1             0         0      as route-2
+                     --record, PASS
 =========  ========  ==============  =========  ========  =======================  ========  =====  ============================

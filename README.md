@@ -11,11 +11,11 @@ The block is built on IHP SG13G2 at 134.4 MHz as one hardened level with 15 SRAM
 
 ## Targets and measured figures
 
-The block is routed to GDS with scan (run route-2, commit 9623e1e) and every sign-off check has
-run on it in both modes and at every corner (signoff-1). All of them passed; the run also
-flagged two rows of signoff/pending that no longer had a miss under them, and the empty record
-of runs/signoff.csv, and both were settled for the next run. Figures name their run
-(runs/runs.rst and runs/route-2.rst) and commit.
+The block is routed to GDS with scan (run route-2, commit 9623e1e) and signed off: `signoff run
+signoff/aisd.toml --record` gave SIGNOFF PASS with every check in both modes and at every
+corner (signoff-2, commit a644e35; its figures are in runs/signoff.csv). signoff-1, on the same
+build, had flagged only two stale rows of signoff/pending and the empty record. Figures name
+their run (runs/runs.rst and runs/route-2.rst) and commit.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
