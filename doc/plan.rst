@@ -705,6 +705,12 @@ cells at the macro inputs (about 650) are budgeted and counted in the hold-buffe
 The base keeps margins for the flight change. Cells are sized down for power only where setup
 keeps 0.3 ns at the slow corner (placement estimate), so that the flight's hold cells and slew
 repair have room on the paths that they touch.
+The shift mode also times the removal of ``rst_n`` and ``presetn``, which reach the reset pins
+directly there; the functional mode leaves it out, since there the ports only assert a reset. Its
+budget counts from the register nearest the mean clock arrival, and the flow and sign-off each pick
+that register from their own extraction: on ``route-5`` they picked registers 0.04 ns apart at the
+fast corner, and sign-off read -0.014 ns where the flow read +0.012 ns. The flow therefore repairs
+that removal with the ports' earliest arrival 0.04 ns earlier than the constraints give.
 Hold is repaired to 0.05 ns over the base's uncertainty of 0.04 ns at both corners, and the
 flight ECO repairs to its own 0.06 ns plus the gap measured between the flow's extraction and
 sign-off's at the fast corner (doc/revisions.rst).
@@ -773,26 +779,40 @@ The clock enters at the southwest corner. A buffered trunk with double width and
 the west column on Metal4 and along each slice's band on Metal5; one level of clock gates at each
 slice's tap with a strong buffer after each; a leaf tree of three levels with fanout 8 below each
 gate and below the free branch. A bank gate (Clock gating) stands in the leaf tree in place of a
-buffer, at the level that leaves its registers three levels below the root of their branch, with
-a buffer of its own behind it where its registers spread over more than 200 um, because the gate
-has one size only.
+buffer, at the level that leaves its registers three levels below the root of their branch. The
+gate has one size only, so it drives one buffer of the tree's own sizes and nothing else: a gate
+of up to eight registers takes the place of a second-level buffer, with its buffer as the leaf; a
+gate with a subtree of its own keeps its level, one buffer deeper than the rest of its branch,
+because the level above it has no room left within the fanout limit of 8. On the first 1.1 base
+(``route-5``) the gates drove their registers or subtrees directly, and the 48 registers behind
+gates with eight each saw up to 0.25 ns of clock transition at the typical corner.
 
 The leaf tree's buffers are sized from the load that they drive: each starts as
 ``sg13g2_buf_2`` and is upsized one step at a time until every pin of its net sees at most
-0.25 ns of transition at the slow corner with the placement estimate (leaf level), or 0.12 ns
+0.18 ns of transition at the slow corner with the placement estimate (leaf level), or 0.12 ns
 (the two levels above, whose nets are long and whose delay would otherwise vary most between
-branches). A register's clock pin then draws within 3% of the internal power that it draws at
-the sharpest edge (typical Liberty, 0.33 ns against 0.02 ns of transition), and the leaf buffers
-no longer dominate the tree's power.
+branches). The leaf target comes from sign-off's limit of 150 ps of clock transition at the
+register clock pins at the typical corner. On ``route-5``, measured on sign-off's extraction, the
+slow corner's transition at a register clock pin was 1.49 to 1.68 times the typical one, and the
+routed leaf nets came out up to 10% slower than the placement estimate (0.274 ns routed for a
+target of 0.25 ns). So 150 ps at the typical corner allows 0.223 ns routed or 0.203 ns estimated
+at the slow corner, and 0.18 ns keeps 10% of that for the difference between the flow's
+extraction and sign-off's. A register's clock pin then draws within 3% of the internal power that
+it draws at the sharpest edge (typical Liberty, 0.33 ns against 0.02 ns of transition).
 
-Branches are then balanced on the mean clock arrival of their registers at the slow corner
-(placement estimate). Every branch that arrives earlier than the latest gets a chain of
-``sg13g2_buf_2`` in front of its root buffer, one stage for every 0.10 ns of difference, checked
-again after each pass. The macros' clock pins hang on a chain of four ``sg13g2_buf_2`` at each
-macro from the first buffer of the free branch, lengthened in the same way until each macro
-leads the registers' mean by 0.5 ns, the middle of the planned 0.4 to 0.6 ns. Budget at the slow
-corner: 1.2 ns of trunk, 0.4 ns for the gate and its buffer, 1.4 ns of leaf tree and balance,
-3.0 ns at most; skew at most 0.6 ns between registers.
+Branches are balanced on the mean clock arrival of their registers at the slow corner, first with
+the placement estimate and then, in the same stage, with the estimate from a global route of the
+legal placement, which gives the trunk its double width and the leaf nets their own layers (on
+``route-5``, balanced on the placement estimate alone, the branch means moved by 0 to 0.19 ns
+from that estimate to the routed extraction, the far slice the most, and the skew grew from
+0.511 to 0.643 ns). Every branch that arrives earlier than the latest gets a chain of
+``sg13g2_buf_2`` in front of its root buffer, one stage for every whole 0.12 ns of difference (a
+stage's delay on the global routes), so that no branch passes the latest, checked again after
+each pass. The macros' clock pins hang on a chain of four ``sg13g2_buf_2`` at each macro from the
+first buffer of the free branch, lengthened by the nearest whole number of stages until each macro
+leads the registers' mean by 0.5 ns, the middle of the planned 0.4 to 0.6 ns. Budget at the slow corner: 1.2 ns of
+trunk, 0.4 ns for the gate and its buffer, 1.4 ns of leaf tree and balance, 3.0 ns at most; skew
+at most 0.6 ns between registers.
 
 Signals use Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 vertical stripes over the
 core (the block's supply pins, where the chip's TopMetal2 straps land) and Metal5 horizontal

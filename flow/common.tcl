@@ -202,11 +202,32 @@ proc read_extracted {stage} {
 
 # The functional constraints hold scan_en and test_mode at 0, which hides the shift paths between
 # flops. Hold is also repaired and judged with both at 1, as the shift mode has them.
+# The shift mode also times the removal of the reset ports, which the functional constraints leave
+# out because there the ports only assert a reset and pass a synchronizer. Their budgets start at
+# the register nearest the mean clock arrival, which the flow and sign-off each pick from their
+# own extraction, so the flow holds the ports' earliest arrival reset_removal_margin earlier.
 proc in_shift_mode {script} {
+    global reset_removal_margin
     set ports [get_ports {scan_en test_mode}]
+    set resets {rst_n clk presetn pclk}
     set_case_analysis 1 $ports
+    foreach {port clock} $resets {
+        sta::unset_path_exceptions -hold -from [get_ports $port]
+        set_input_delay {*}[port_reference $clock] -min [expr {-$reset_removal_margin}] [get_ports $port]
+    }
     set failed [catch {uplevel 1 $script} result]
+    foreach {port clock} $resets {
+        set_input_delay {*}[port_reference $clock] -min 0.0 [get_ports $port]
+        set_false_path -hold -from [get_ports $port]
+    }
     set_case_analysis 0 $ports
     if {$failed} { error $result }
     return $result
+}
+
+# the -clock and -reference_pin that the constraints gave a clock's port budgets
+proc port_reference {clock} {
+    set names [array names ::clock_arrival::chosen $clock,*]
+    if {[llength $names] != 1} { flow_error "the constraints chose [llength $names] reference pins for $clock" }
+    return [list -clock $clock -reference_pin $::clock_arrival::chosen([lindex $names 0])]
 }

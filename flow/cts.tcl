@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 load_stage 5_dpl
 read_constraints
 set_parasitics
@@ -29,22 +30,6 @@ proc centroid {items} {
         set sum_y [expr {$sum_y + [lindex $item 2]}]
     }
     return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
-}
-
-# a buffer at x y (um) whose output drives a new net of the given name
-proc clock_buffer {name cell x y input net_name} {
-    global block dbu
-    set master [[ord::get_db] findMaster $cell]
-    if {$master eq "NULL"} { flow_error "no cell $cell" }
-    set inst [odb::dbInst_create $block $master $name]
-    set half_width [expr {[$master getWidth] / 2}]
-    $inst setLocation [expr {round($x * $dbu) - $half_width}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $net_name]
-    $output setSigType CLOCK
-    [$inst findITerm X] connect $output
-    return $inst
 }
 
 proc move_loads {items net} {
@@ -141,7 +126,7 @@ proc leaf_level {domain root_net loads level} {
 # A gate from synthesis takes the place of a buffer, at the level from which its registers lie as
 # many levels down as every other register of the domain.
 proc gate_tree {domain gate} {
-    global clock_leaf_levels clock_fanout clock_gate_span dbu gate_count
+    global clock_leaf_levels clock_fanout dbu gate_count
     set gated [[$gate findITerm GCLK] getNet]
     $gated setSigType CLOCK
     set loads {}
@@ -155,12 +140,15 @@ proc gate_tree {domain gate} {
         incr level -1
     }
 
-    # The gate has one size only, so a spread bank gets a buffer after it and the gate moves up a level.
-    if {[span $loads] > $clock_gate_span && $level > 1} {
-        set loads [leaf_level $tag $gated $loads $level]
-        incr level -1
-    }
     if {$level < 1} { flow_error "gate [$gate getName] has too many registers for the tree" }
+
+    # The gate has one size only, so it drives one buffer of the tree's own sizes, which drives its
+    # registers or its subtree. A gate of a few registers moves up a level, in place of a leaf
+    # buffer. A gate with a subtree keeps its level, one buffer deeper than the rest of its branch,
+    # since the level above has no room left within the fanout limit.
+    set leaf [expr {$level == $clock_leaf_levels}]
+    set loads [leaf_level $tag $gated $loads $level]
+    if {$leaf} { incr level -1 }
     lassign [centroid $loads] x y
     $gate setLocation [expr {round($x * $dbu) - [[$gate getMaster] getWidth] / 2}] [expr {round($y * $dbu)}]
     $gate setPlacementStatus PLACED
@@ -406,89 +394,15 @@ foreach inst $buffers { dict incr counts [[$inst getMaster] getName] }
 puts "clock leaf tree sizes: $counts"
 if {[llength $slow]} { puts "clock buffers over the slew target at the largest size: $slow" }
 
-# Branches are balanced on their mean register arrival at the slow corner: an early branch gets a
-# chain of small buffers in front of its root, and each macro's chain grows until the macro leads
-# the registers' mean by the middle of the planned lead.
-proc registers_below {net} {
-    global clock_gate_cell
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} continue
-        if {[[$inst getMaster] getName] eq $clock_gate_cell} {
-            lappend pins {*}[registers_below [[$inst findITerm GCLK] getNet]]
-        } elseif {[string match clkbuf_* [$inst getName]]} {
-            lappend pins {*}[registers_below [[$inst findITerm X] getNet]]
-        } else {
-            lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        }
-    }
-    return $pins
-}
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
-    return [expr {$sum / [llength $pins]}]
-}
-
-# stages in front of a buffer's input, beside it
-proc delay_stages {inst count tag} {
-    global clock_delay_cell dbu
-    set input [[$inst findITerm A] getNet]
-    set box [$inst getBBox]
-    set x [expr {[$box xMin] / $dbu}]
-    set y [expr {[$box yMin] / $dbu}]
-    for {set index 0} {$index < $count} {incr index} {
-        set stage [clock_buffer clkbuf_${tag}_$index $clock_delay_cell $x $y $input clk_${tag}_$index]
-        set input [[$stage findITerm X] getNet]
-    }
-    [$inst findITerm A] disconnect
-    [$inst findITerm A] connect $input
-}
-
-set domain_pins {}
-foreach root $domain_roots { dict set domain_pins [$root getName] [registers_below [[$root findITerm X] getNet]] }
-set added {}
-for {set pass 1} {$pass <= 3} {incr pass} {
-    estimate_parasitics -placement
-    set means {}
-    foreach root $domain_roots { dict set means [$root getName] [mean_arrival [dict get $domain_pins [$root getName]]] }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set inserted 0
-    foreach root $domain_roots {
-        set name [$root getName]
-        set count [expr {int(([dict get $means $name] < $latest ? $latest - [dict get $means $name] : 0) / $clock_delay_stage)}]
-        if {$count} {
-            dict incr added $name $count
-            delay_stages $root $count ${name}_delay${pass}
-            incr inserted $count
-        }
-        puts [format "balance pass %d: %s mean %.3f ns, latest %.3f ns, %d stages" $pass $name [dict get $means $name] $latest $count]
-    }
-    if {!$inserted} break
-}
-
-set register_pins [concat {*}[dict values $domain_pins]]
-set lead [expr {([lindex $macro_clock_lead 0] + [lindex $macro_clock_lead 1]) / 2}]
-for {set pass 1} {$pass <= 3} {incr pass} {
-    estimate_parasitics -placement
-    set register_mean [mean_arrival $register_pins]
-    set inserted 0
-    foreach macro [blocks] {
-        set clock_pin [get_pins [$macro getName]/A_CLK]
-        set early [expr {$register_mean - $lead - [get_property $clock_pin arrival_max_rise]}]
-        set count [expr {int($early / $clock_delay_stage)}]
-        if {$count > 0} {
-            delay_stages [[[[$macro findITerm A_CLK] getNet] getFirstOutput] getInst] $count [string map {/ _ . _} [$macro getName]]_delay${pass}
-            incr inserted $count
-        }
-        puts [format "macro lead pass %d: %s %.3f ns, %d stages" $pass [$macro getName] [expr {$register_mean - [get_property $clock_pin arrival_max_rise]}] $count]
-    }
-    if {!$inserted} break
-}
-
+# Branches are balanced on their mean register arrival with the placement estimate, which gives
+# every clock net the resistance of a plain Metal4 wire, and then on a global route of the legal
+# placement, which gives the trunk its double width and the leaf nets their own layers
+# (flow/clock_balance.tcl). The routes are the flow's own; the routing stage routes again.
+balance_clock_tree $domain_roots placement cts
 detailed_placement
+route_for_balance
+balance_clock_tree $domain_roots global_routing grt
+
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 3

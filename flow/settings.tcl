@@ -93,11 +93,10 @@ set clock_leaf_levels 3
 set clock_macro_cells {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2}
 set clock_fanout 8
 set clock_size_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_slew_target 0.25
+set clock_slew_target 0.18
 set clock_branch_slew_target 0.12
-set clock_gate_span 200.0
 set clock_delay_cell sg13g2_buf_2
-set clock_delay_stage 0.10
+set clock_delay_stage 0.12
 set clock_insertion_limit 3.0
 set clock_skew_limit 0.6
 set macro_clock_lead {0.4 0.6}
@@ -106,6 +105,7 @@ set macro_clock_lead {0.4 0.6}
 set repair_setup_margin 0.1
 set recover_setup_margin 0.3
 set hold_margin 0.05
+set reset_removal_margin 0.04
 set hold_buffer_percent 10
 set hold_share_limit 10
 

@@ -31,24 +31,24 @@ start = "$base/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the flight revision changes timing only: cells are sized, and hold and slew buffers added, on the base's logic, ports, pins, outline and clock tree"
 
-# The flight budget: at most 4% of the base's 54,975 placed cells (signoff-2) added or resized,
+# The flight budget: at most 4% of the base's 47,870 placed cells (route-6) added or resized,
 # and at most 2% moved.
 [[goal]]
 figure = "cells_added"
-max = 2199
+max = 1914
 
 [[goal]]
 figure = "cells_resized"
-max = 2199
+max = 1914
 
 [[goal]]
 figure = "cells_moved"
-max = 1099
+max = 957
 
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_resized"
-max = 2199
+max = 1914
 
 # Workload power of release 1.1, in sign-off's own figure.
 [[goal]]
