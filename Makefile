@@ -96,3 +96,24 @@ PICTURE_STAGE ?= 5_dpl
 picture: $(BUILD)/$(PICTURE_STAGE).odb
 	cd /tmp && QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(abspath $(BUILD)/$(PICTURE_STAGE).odb) \
 	  PICTURE_PNG=$(abspath $(BUILD)/$(PICTURE_STAGE).png) openroad -no_init -exit $(abspath flow/picture.tcl)
+
+# worst core-net transition of a revision at every mode and corner, on a sign-off run's
+# extraction, for the revision note's tables
+CORE_SLEW_CONFIG ?= aisd
+CORE_SLEW_ODB ?= $(BUILD)/6_final.odb
+CORE_SLEW_SIGNOFF ?= build/signoff/$(CORE_SLEW_CONFIG)
+CORE_SLEW_DIR ?= build/slew/$(CORE_SLEW_CONFIG)
+CORE_SLEW_CPUS ?= 0-5
+CORE_SLEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+.PHONY: core-slew
+core-slew:
+	@mkdir -p $(CORE_SLEW_DIR)
+	@for mode in func shift; do for corner in $(CORE_SLEW_CORNERS); do \
+	  CORE_SLEW_ODB=$(CORE_SLEW_ODB) CORE_SLEW_SPEF=$(CORE_SLEW_SIGNOFF)/parasitics/$$corner.spef \
+	  CORE_SLEW_SDC=constraints/$(CORE_SLEW_CONFIG).$$mode.sdc CORE_SLEW_OUT=$(CORE_SLEW_DIR)/$$mode.$$corner.tsv \
+	  taskset -c $(CORE_SLEW_CPUS) openroad -no_init -no_splash -exit scripts/core_slew.tcl \
+	    > $(CORE_SLEW_DIR)/$$mode.$$corner.log 2>&1 & done; done; \
+	wait; failed=0; for mode in func shift; do for corner in $(CORE_SLEW_CORNERS); do \
+	  echo "$$mode $$corner: $$(tail -1 $(CORE_SLEW_DIR)/$$mode.$$corner.log)"; \
+	  test -s $(CORE_SLEW_DIR)/$$mode.$$corner.tsv || failed=1; done; done; exit $$failed

@@ -15,9 +15,22 @@ eco/), which may add or resize at most 4% of the base's cells and move at most 2
 logic. ``equiv`` proves its netlist equal to the base's, and the frozen check of sign-off, with
 ``make check-frozen`` for the grid, the macros and the clock tree's topology, holds the rest.
 
+The ECO keeps every wire of the clock tree as the base has it: it holds each clock net's wires
+as fixed shapes while it routes and puts the base's wiring back afterwards, and ``make
+check-clock-wires`` compares every clock net's wires with the base's. Hold is repaired to the
+flight's uncertainty plus 0.005 ns, the largest gap found between the flow's extraction and
+sign-off's at the fast corner (runs/hold-gap.rst).
+
+Release 1.1 builds both revisions again from the same RTL, with clock gates on the register banks,
+a clock tree sized from its load, cells sized down where setup keeps 0.3 ns, and shared tie
+cells (AISD decoder specification, sections Clock gating, Tie cells and Floorplan). The flight
+revision of 1.1 is a new ECO on the 1.1 base.
+
 The tables are generated from the sign-off reports named in them and the flow's hold report by
-``scripts/revision_tables.py``. Setup is the worst of setup, output setup and recovery, and hold
-the worst of hold, output hold and removal. The transition is that of the pin nearest its limit,
-which is the Liberty limit of a macro input where that is below the constraint.
+``scripts/revision_tables.py``, with the core-net transitions of ``make core-slew``. Setup is
+the worst of setup, output setup and recovery, and hold the worst of hold, output hold and
+removal. The core-net transition is the worst on any net inside the block at that mode and
+corner, against the constraints' max transition. The Liberty column gives the pin nearest its own
+Liberty limit, which is a macro input where that limit is below the constraint.
 
 .. include:: revision_tables.rst

@@ -49,3 +49,44 @@ the 1.0 base passed by 0.017 ns. ``power`` gives 57.93 mW, within the goal of 60
 
    FAIL  clocks  slew/func/typ_1p20V_25C: 243.66 ps (at most 150), u_engine_1/u_seq/rd_addr[2]_reg/CLK; 60 of 5560 pins over
    FAIL  slack   removal/shift/fast_1p32V_m40C: -0.014228 ns (at least 0), rst_n to u_rst_sync/sync_meta_reg/RESET_B
+
+route-6
+-------
+Commit 8f3ccdf changes the clock tree and the shift-mode hold repair on the same netlist and
+floorplan as ``route-5`` (same outline, 880 tie cells):
+
+- Every bank gate drives one buffer of the tree's own sizes. A gate of up to eight registers
+  takes a second-level slot with its buffer as the leaf; a gate with a subtree keeps its level,
+  one buffer deeper. On ``route-5`` the five gates that each drove eight registers directly gave
+  48 of the 68 register clock pins over 150 ps at the typical corner, up to 250 ps
+  (``scripts/core_slew.tcl``-style timing of ``base11-1``'s extraction with the kit's Liberty).
+- The leaf slew target is 0.18 ns at the slow corner (placement estimate), derived from sign-off's
+  150 ps at the typical corner: on ``base11-1``'s extraction the slow corner's transition at a
+  register clock pin was 1.49 to 1.68 times the typical one, and the routed leaves were up to 10%
+  slower than their estimate (doc/plan.rst, Floorplan).
+- The branches are balanced a second time in the tree stage, on the estimate of a global route of
+  the legal placement. On it the branch means, balanced within 0.1 ns by the placement estimate,
+  spread from 1.518 to 1.775 ns; after three passes (42 stages of ``sg13g2_buf_2`` in all, tree
+  and macros) they lay within 0.09 ns.
+- The flow's shift mode lifts the functional mode's hold exception on ``rst_n`` and ``presetn``
+  and repairs their removal with the earliest arrival 0.04 ns early, the gap in reference
+  register between the flow's and sign-off's extraction seen on ``route-5``.
+
+=============================  ==============  ==============
+Figure                         route-5         route-6
+=============================  ==============  ==============
+commit                         d1bf9ac         8f3ccdf
+routed cells                   47,705          47,765
+placed cells (and diodes)      47,833          47,870
+clock buffers                  986             1,018
+hold cells                     489 (1.10%)     504 (1.13%)
+setup WNS, flow (ns)           +0.142          +0.322
+insertion, skew (ns)           2.231, 0.643    2.102, 0.478
+largest register clock slew,   0.404           0.199
+slow (ns)
+macro lead (ns)                0.49 to 0.61    0.48 to 0.61
+=============================  ==============  ==============
+
+The figures are the flow's (``make clock-report``, ``make hold-share``, extraction at the slow
+corner). The macro lead reaches 0.605 ns at one macro, over the planned 0.6 ns by 5 ps, which
+``make clock-report`` notes but does not fail.

@@ -92,6 +92,12 @@ eco-10    fe5c76c   held clock wires, hold margin 0.005 ns, 1.0 base      0 cloc
 eco-11    none      1.0 route step on the unchanged base                  trunks rerouted, 2 opens
 hold-gap  fe5c76c   flow extraction against flight-sign-4, fast corner    worst gap +4.8 ps
 -1                                                                        (runs/hold-gap.rst)
+route-6   8f3ccdf   gate buffers, leaf slew from the typical limit,       skew 0.478 ns, 504 hold cells,
+                    balance on global routes, rst_n removal repair        setup +0.322 ns (flow)
+base11-2  8f3ccdf   full sign-off of route-6                              29 pass, record fails (no
+                                                                          --record); 58.11 mW
+eco-12    8f3ccdf   flight ECO on route-6                                 22 / 6 / 4 cells, 0 clock
+                                                                          nets changed
 ========  ========  ====================================================  ==============================
 
 Records: runs/route-1.1.rst, runs/power-1.1.rst, runs/eco-clock.rst, runs/hold-gap.rst.
