@@ -20,8 +20,10 @@ if {$routed && [worst_slack min slow] >= 0 && [worst_slack min fast] >= 0 && ![d
 }
 
 # once routed, nets over the slew limit on the extraction first
+# The names start with a letter: a net named after the stage (5_hold_slew_1) is no Verilog
+# identifier, and sign-off could not read the netlist (flight11-1).
 if {$routed && [dict size [electrical_violators]]} {
-    repair_extracted_slews ${stage}_slew
+    repair_extracted_slews flight_${stage}_slew
     legalize_changed $base
     read_eco_parasitics
 }
