@@ -2,20 +2,21 @@ AISD integration notes
 ======================
 
 The AIS burst decoder is delivered to the chip as one hard block, ``aisd``, built on IHP SG13G2.
-It holds 54,869 cells and 15 SRAM macros (route-2), runs ``clk`` at 7.440 ns and ``pclk`` at
+It holds 47,765 cells and 15 SRAM macros (route-6), runs ``clk`` at 7.440 ns and ``pclk`` at
 20.0 ns, and has its own power grid up to TopMetal1. The chip places it, joins its supply straps
 from TopMetal2, drives its clocks and resets and routes to its pins at the edges. The function of
 the ports is given in the AISD interface specification. The block's clocking, resets and
 floorplan are in the AISD decoder specification.
 
-Figures name the run that made them. ``route-2`` is the routed base revision, ``signoff-2`` its
-sign-off, and ``views-base-1`` the run of ``make views`` and ``make check-views`` that built and
-checked the hand-off views of the base revision from the route-2 database.
+Figures name the run that made them. ``route-6`` is the routed base revision of release 1.1,
+``base11-2`` its sign-off and ``eco-12`` the flight revision made on it. ``views-base-2`` and
+``views-flight-2`` are the runs of ``make views`` and ``make check-views`` that built and checked
+the hand-off views of the two revisions.
 
 Outline
 -------
 
-The block is a rectangle of 2,171.52 x 1,447.74 um (route-2) with its origin at the lower left
+The block is a rectangle of 2,137.44 x 1,425.06 um (route-6) with its origin at the lower left
 corner. It must be placed in R0, so that the sample stream faces west, the message stream east
 and APB north, and the clock pin lies at the southwest corner, next to the chip's clock generator.
 
@@ -28,7 +29,7 @@ and leave the pins off track.
 Pins
 ----
 
-The tables below are generated from the route-2 database by ``scripts/pin_table.tcl``
+The tables below are generated from the route-6 database by ``scripts/pin_table.tcl``
 (``make pin-table``). Positions are the centre of each pin, measured along its edge from the
 block's origin. Every signal pin is 0.20 um wide and reaches 0.72 um into the block.
 
@@ -37,9 +38,9 @@ West edge, 34 pins, positions from the south:
 ===================================  =========  ======  =====  ==========  =========  ==========
 Pins                                 Direction  Layer   Count  First (um)  Last (um)  Pitch (um)
 ===================================  =========  ======  =====  ==========  =========  ==========
-``smp_data[0]`` to ``smp_data[31]``  input      Metal3  32     713.58      778.68     2.10
-``smp_valid``                        input      Metal3  1      780.78
-``smp_ready``                        output     Metal3  1      782.88
+``smp_data[0]`` to ``smp_data[31]``  input      Metal3  32     703.08      768.18     2.10
+``smp_valid``                        input      Metal3  1      770.28
+``smp_ready``                        output     Metal3  1      772.38
 ===================================  =========  ======  =====  ==========  =========  ==========
 
 South edge, 22 pins, positions from the west:
@@ -60,10 +61,10 @@ East edge, 35 pins, positions from the south:
 =====================================  =========  ======  =====  ==========  =========  ==========
 Pins                                   Direction  Layer   Count  First (um)  Last (um)  Pitch (um)
 =====================================  =========  ======  =====  ==========  =========  ==========
-``msg_tdata[0]`` to ``msg_tdata[31]``  output     Metal3  32     665.28      730.38     2.10
-``msg_tlast``                          output     Metal3  1      732.48
-``msg_tvalid``                         output     Metal3  1      734.58
-``msg_tready``                         input      Metal3  1      736.68
+``msg_tdata[0]`` to ``msg_tdata[31]``  output     Metal3  32     652.68      717.78     2.10
+``msg_tlast``                          output     Metal3  1      719.88
+``msg_tvalid``                         output     Metal3  1      721.98
+``msg_tready``                         input      Metal3  1      724.08
 =====================================  =========  ======  =====  ==========  =========  ==========
 
 North edge, 79 pins, positions from the west:
@@ -71,16 +72,16 @@ North edge, 79 pins, positions from the west:
 =======================================  =========  ======  =====  ==========  =========  ==========
 Pins                                     Direction  Layer   Count  First (um)  Last (um)  Pitch (um)
 =======================================  =========  ======  =====  ==========  =========  ==========
-``pclk``                                 input      Metal2  1      1972.32
-``presetn``                              input      Metal2  1      1974.72
-``apb_psel``                             input      Metal2  1      1977.12
-``apb_penable``                          input      Metal2  1      1979.52
-``apb_pwrite``                           input      Metal2  1      1981.92
-``apb_paddr[0]`` to ``apb_paddr[7]``     input      Metal2  8      1984.32     2001.12    2.40
-``apb_pwdata[0]`` to ``apb_pwdata[31]``  input      Metal2  32     2003.52     2077.92    2.40
-``apb_prdata[0]`` to ``apb_prdata[31]``  output     Metal2  32     2080.32     2154.72    2.40
-``apb_pready``                           output     Metal2  1      2157.12
-``apb_pslverr``                          output     Metal2  1      2159.52
+``pclk``                                 input      Metal2  1      1938.72
+``presetn``                              input      Metal2  1      1941.12
+``apb_psel``                             input      Metal2  1      1943.52
+``apb_penable``                          input      Metal2  1      1945.92
+``apb_pwrite``                           input      Metal2  1      1948.32
+``apb_paddr[0]`` to ``apb_paddr[7]``     input      Metal2  8      1950.72     1967.52    2.40
+``apb_pwdata[0]`` to ``apb_pwdata[31]``  input      Metal2  32     1969.92     2044.32    2.40
+``apb_prdata[0]`` to ``apb_prdata[31]``  output     Metal2  32     2046.72     2121.12    2.40
+``apb_pready``                           output     Metal2  1      2123.52
+``apb_pslverr``                          output     Metal2  1      2125.92
 =======================================  =========  ======  =====  ==========  =========  ==========
 
 Thirty-three inputs are read by nothing inside the block: ``apb_penable``, ``apb_paddr[1:0]``,
@@ -91,13 +92,13 @@ Supply
 ------
 
 ``VDD`` and ``VSS`` are pins made of vertical TopMetal1 straps that run the full height of the
-block, from 0 to 1,447.74 um. The two nets alternate every 37.80 um.
+block, from 0 to 1,425.06 um (route-6). The two nets alternate every 37.80 um.
 
 ===  =========  ======  ==========  =================  ================  ==========
 Net  Layer      Straps  Width (um)  First centre (um)  Last centre (um)  Pitch (um)
 ===  =========  ======  ==========  =================  ================  ==========
 VDD  TopMetal1  28      2.20        61.48              2102.68           75.60
-VSS  TopMetal1  29      2.20        23.68              2140.48           75.60
+VSS  TopMetal1  28      2.20        23.68              2064.88           75.60
 ===  =========  ======  ==========  =================  ================  ==========
 
 Inside the block the straps feed the Metal1 rails of the rows and, through Metal5 straps across
@@ -105,26 +106,26 @@ each macro, the macros' Metal4 supply pins. The block has no supply ring and no 
 
 The chip joins the block with horizontal TopMetal2 straps that cross it, with TopVia2 at every
 crossing with a TopMetal1 strap of the same net. Because each strap runs the full height, a
-TopMetal2 strap at any height crosses all 57 of them. The width, pitch and count of the TopMetal2
+TopMetal2 strap at any height crosses all 56 of them. The width, pitch and count of the TopMetal2
 straps are the chip's, within the limits under Static drop.
 
 Static drop
 ~~~~~~~~~~~
 
-Sign-off measured a static drop of 0.09% (run ``signoff-2``), with every TopMetal1 pin taken as
-an ideal source along its whole length. The specification's limit of 3% per rail covers the block
-and the chip together. The block keeps 0.25% (3.0 mV) per rail, from its TopMetal1 pins to the
-cells. Fed by TopMetal2 straps 302.4 um apart it uses 0.161% at 125 C, and 0.138% with the straps
-151.2 um apart (``route-2`` with the ``signoff-2`` power, derived in the specification, section
-Power grid). The chip has the rest, 2.75% (33.0 mV) per rail, from its supply to the block's pins,
-the TopVia2 included. Its straps must be at most 302.4 um apart per net, with the first and the
-last within 151.2 um of the south and north edges, 4.0 um wide with two TopVia2 at every crossing
-with a pin of their own net.
+Sign-off measured a static drop of 0.08% (run ``base11-2``), with every TopMetal1 pin taken as an
+ideal source along its whole length. The specification's limit of 3% per rail covers the block and
+the chip together. The block keeps 0.25% (3.0 mV) per rail, from its TopMetal1 pins to the cells.
+Fed by TopMetal2 straps 302.4 um apart it uses 0.134% at 125 C, and 0.117% with the straps 151.2 um
+apart (run ``grid-2``, on the ``route-6`` layout with the ``base11-2`` power, derived in the
+specification, section Power grid). The chip has the rest, 2.75% (33.0 mV) per rail, from its
+supply to the block's pins, the TopVia2 included. Its straps must be at most 302.4 um apart per
+net, with the first and the last within 151.2 um of the south and north edges, 4.0 um wide with two
+TopVia2 at every crossing with a pin of their own net.
 
 Layers and blockages
 --------------------
 
-The block routes its signals on Metal2 to Metal5 (route-2) and its supply on Metal1, Metal5 and
+The block routes its signals on Metal2 to Metal5 (route-6) and its supply on Metal1, Metal5 and
 TopMetal1. TopMetal2 is the chip's. The abstract (``aisd.lef``) says so with obstructions:
 
 =========  ==================================  ===============================================
@@ -149,22 +150,22 @@ Clocks
 ------
 
 ``clk`` enters at the south edge, 11.52 um from the southwest corner, and ``pclk`` at the north
-edge, 1,972.32 um from the west. Each drives its own buffered tree. The insertion delay from the
-pin to the block's clock sinks, taken from the Liberty views (views-base-1, rising edge, no
+edge, 1,938.72 um from the west. Each drives its own buffered tree. The insertion delay from the
+pin to the block's clock sinks, taken from the Liberty views (views-base-2, rising edge, no
 derate), is:
 
 ======  ==================  ==================  ===================  ===================
 Corner  ``clk`` first (ns)  ``clk`` last (ns)   ``pclk`` first (ns)  ``pclk`` last (ns)
 ======  ==================  ==================  ===================  ===================
-slow    0.819               1.586               0.423                0.462
-typ     0.538               1.055               0.270                0.297
-fast    0.379               0.748               0.189                0.209
+slow    1.077               1.966               0.531                0.633
+typ     0.699               1.284               0.334                0.396
+fast    0.489               0.897               0.225                0.264
 ======  ==================  ==================  ===================  ===================
 
 The earliest sinks of ``clk`` are the 15 macros, which are served ahead of the registers for the
-SRAM read path. With 5% derate, ``make clock-report`` on route-2 gave a ``clk`` insertion of
-1.704 ns, a mean register arrival of 1.511 ns and a register skew of 0.340 ns at the slow corner,
-and 0.690 ns, 0.602 ns and 0.145 ns at the fast corner. The chip balances its tree to the ``clk``
+SRAM read path. With 5% derate, ``make clock-report`` on route-6 gave a ``clk`` insertion of
+2.102 ns, a mean register arrival of 1.792 ns and a register skew of 0.478 ns at the slow corner,
+and 0.837 ns, 0.696 ns and 0.209 ns at the fast corner. The chip balances its tree to the ``clk``
 pin against these figures. The port budgets below count from the mean arrival at the registers,
 so the chip's registers that exchange data with the block need the same latency as that mean.
 
@@ -194,34 +195,36 @@ every other input                            driven by ``sg13g2_buf_4``
 every output                                 10 fF load, and 20 fF on every ``msg_*`` port
 ===========================================  ===================================================
 
-The registers behind the ports, from the route-2 netlist:
+The registers behind the ports, from the route-6 netlist:
 
 ===================================  ===========================================  ==================================
 Ports                                Register                                     Cells between pin and register
 ===================================  ===========================================  ==================================
-``smp_data[29:0]``                   ``u_loader/capture_data[*]_reg``             input buffer, hold delay cell, the
-                                                                                  load enable (two gates)
-``smp_valid``                        ``u_loader/capture_valid_reg``               input buffer, two gates and a
-                                                                                  buffer
-``smp_ready``                        ``u_loader/smp_ready_reg``                   three buffers
-``msg_tready``                       ``u_packer`` output and skid registers       input buffer, one to five gates, up
-                                     (load enables), ``pk_done[*]_reg``,          to three buffers
+``smp_data[29:0]``                   ``u_loader/capture_data[*]_reg``             hold delay cell, input buffer
+``smp_valid``                        ``u_loader/capture_valid_reg``               input buffer, hold delay cell, one
+                                                                                  gate
+``smp_ready``                        ``u_loader/smp_ready_reg``                   a buffer, output buffer
+``msg_tready``                       ``u_packer`` output and skid registers       input buffer, one to eight gates,
+                                     (load enables), the enable of its clock      up to three more buffers
+                                     gate ``clock_gate_0``, ``pk_done[*]_reg``,
                                      ``wanted[*]_reg``, ``rejected_reg``,
                                      ``cnt_message_reg``
 ``msg_tdata``, ``msg_tlast``,        ``u_packer/msg_tdata[*]_reg``,               output buffer
 ``msg_tvalid``                       ``msg_tlast_reg``, ``msg_tvalid_reg``
-``apb_psel``, ``apb_pwrite``,        ``u_regs/psel_q_reg``, ``pwrite_q_reg``,     input buffer
-``apb_paddr[7:2]``, ``apb_pwdata``   ``paddr_q[*]_reg``, ``pwdata_q[*]_reg``
-bits 2:0 and 8
+``apb_psel``, ``apb_pwrite``,        ``u_regs/psel_q_reg``, ``pwrite_q_reg``,     input buffer, after a hold delay
+``apb_paddr[7:2]``, ``apb_pwdata``   ``paddr_q[*]_reg``, ``pwdata_q[*]_reg``      cell on ``apb_psel``,
+bits 2:0 and 8                                                                    ``apb_pwrite`` and ``apb_paddr``
+                                                                                  bits 3, 5, 6 and 7
 ``apb_prdata``, ``apb_pready``,      ``u_regs/apb_prdata[*]_reg``,                output buffer
 ``apb_pslverr``                      ``apb_pready_reg``, ``apb_pslverr_reg``
-``rst_n``                            ``u_rst_sync`` (both stages, asynchronous    input buffer
+``rst_n``                            ``u_rst_sync`` (both stages, asynchronous    input buffer, hold delay cell
                                      clear)
-``presetn``                          ``u_prst_sync`` (both stages)                input buffer
-``scan_in[n]``                       first flip-flop of chain ``n``               input buffer, buffers and delay
-                                                                                  cells
-``scan_out[n]``                      last flip-flop of chain ``n``                output buffer (chain 8 also three
-                                                                                  buffers)
+``presetn``                          ``u_prst_sync`` (both stages)                hold delay cell, input buffer
+``scan_in[n]``                       first flip-flop of chain ``n``               input buffer and up to two
+                                                                                  buffers (chain 0 a hold delay
+                                                                                  cell before it)
+``scan_out[n]``                      last flip-flop of chain ``n``                up to four buffers or one delay
+                                                                                  cell, output buffer
 ===================================  ===========================================  ==================================
 
 Resets
@@ -239,7 +242,7 @@ Test mode and scan
 Every flip-flop is a scan flip-flop. ``scan_en`` = 1 selects shift and opens every clock gate,
 and ``test_mode`` = 1 bypasses the reset synchronizers. Both are 0 in functional operation. In
 shift both clocks run at 25 MHz (40.0 ns) and every port has 10.0 ns in and out against its
-clock (``constraints/aisd.shift.sdc``). The chains of route-2 (``scan_chains.txt``):
+clock (``constraints/aisd.shift.sdc``). The chains of route-6 (``scan_chains.txt``):
 
 ======  ================================  ========  ==========
 Chains  Ports                             Clock     Flip-flops
@@ -249,7 +252,7 @@ Chains  Ports                             Clock     Flip-flops
 ======  ================================  ========  ==========
 
 No chain changes clock, so there is no lockup latch. ``make scan-shift`` shifts a pattern through
-all nine chains on the route-2 netlist and passes.
+all nine chains on the route-6 netlist and passes.
 
 Views
 -----
@@ -291,16 +294,17 @@ and each output has one clock-to-output table, used for both early and late, sin
 has a single register behind it.
 
 The hand-off SDC files source no procedures and need no variables of the project. Their port
-delays refer to one register clock pin for each clock (``u_engine_1/u_demod/pair_cost[3]_reg/CLK``
-for ``clk``, ``u_regs/word_write_reg/CLK`` for ``pclk``), the one nearest the mean arrival at all
-three corners, so they must be read with the block's netlist.
+delays refer to one register clock pin for each clock
+(``g_engine_2.u_engine_2/u_check/verdict_length[4]_reg/CLK`` for ``clk``,
+``u_regs/apb_prdata[0]_reg/CLK`` for ``pclk``, views-base-2), the one nearest the mean arrival at
+all three corners, so they must be read with the block's netlist.
 
-What ``make check-views`` checked in views-base-1, and what it did not:
+What ``make check-views`` checked in views-base-2, and what it did not:
 
 ============  ====================================================  ==============================================
 View          Checked (all passed)                                  Not checked
 ============  ====================================================  ==============================================
-GDS           same bytes as the flow's ``6_final.gds``              DRC and LVS of this file (signoff-2 ran them
+GDS           same bytes as the flow's ``6_final.gds``              DRC and LVS of this file (base11-2 ran them
                                                                     on the same layout)
 LEF           size, and pin names, directions, uses, layers and     routing to it at chip level, and antenna data
               positions against the database. Obstruction on        (the abstract has none)
@@ -310,7 +314,7 @@ Liberty       setup and hold of every input, clock to output of     slew depende
               every output at 20 fF, and the clock insertion,       mode, power
               against the full netlist with the same corner's
               parasitics, within 10 ps at each corner (worst
-              difference 0.5 ps)
+              difference 0.8 ps)
 netlists      read back and linked (``aisd.pg.v`` against the       simulation of these files (``make
               LEFs, ``aisd.v`` against the Liberty), every pin      scan-shift`` and sign-off simulate the flow's
               connection equal to the database's, every supply      netlist, written by the same command), and LVS
@@ -323,23 +327,29 @@ SDC           read in plain OpenSTA without warnings,               reading in o
               project's constraints
 ============  ====================================================  ==============================================
 
-Each check was seen to fail on an altered copy (``CHECK_VIEWS_BREAK``): a pin moved by one track,
-a flip-flop input moved to another net, one net's parasitics removed, one setup value raised by
-0.1 ns, one input delay removed and one byte added to the layout.
+Each check was seen to fail on an altered copy in views-base-2 (``CHECK_VIEWS_BREAK``): a pin
+moved by one track, a flip-flop input moved to another net, one net's parasitics removed, one
+setup value raised by 0.1 ns, one input delay removed and one byte added to the layout.
 
-Timed with these views (views-base-1), the block has a setup slack of +0.543 ns at the slow
-corner and a hold slack of +0.037 ns at the fast corner in ``func``. In ``shift`` the removal
-check of ``rst_n`` at ``u_rst_sync/sync_meta_reg`` has -0.017 ns at the fast corner. Sign-off
-extracts the layout afresh and measured +0.697 ns, +0.062 ns and +0.017 ns for the same checks
-(signoff-2). The views' parasitics are the flow's own extraction, so the chip's timing with them
-will show the views-base-1 figures. The tester holds ``rst_n`` high while it shifts, so the
-removal check has no edge to time in ``shift``, but the chip's timing will report it.
+Timed with these views (views-base-2), the block has a setup slack of +0.322 ns at the slow
+corner and a hold slack of +0.033 ns at the fast corner in ``func``. In ``shift`` the removal
+check of ``rst_n`` has +0.139 ns at the fast corner, at ``u_loader/ld_data[8]_reg``. Sign-off
+extracts the layout afresh and measured +0.546 ns, +0.056 ns and +0.178 ns for the same checks
+(base11-2). The views' parasitics are the flow's own extraction, so the chip's timing with them
+will show the views-base-2 figures.
+
+The budget of that removal counts from the register nearest the mean clock arrival, which the flow
+and sign-off each pick from their own extraction. The flow therefore repairs it with the earliest
+arrival of ``rst_n`` and ``presetn`` 0.04 ns before the constraints' value (AISD decoder
+specification, section Timing), and the hand-off constraints keep the constraints' own value. The
+tester holds ``rst_n`` high while it shifts, so the removal check has no edge to time in
+``shift``, but the chip's timing will report it.
 
 Density and fill
 ----------------
 
 The block's layout contains no metal fill. The filler cells in its rows carry no devices and are
-left out of both netlists. Its DRC in signoff-2 ran the kit's deck without the density rules.
+left out of both netlists. Its DRC in base11-2 ran the kit's deck without the density rules.
 The chip inserts fill on every layer, over the block too, and checks density on the whole chip.
 The block's parasitics and timing do not include that fill.
 
@@ -363,15 +373,28 @@ transition on core nets from 1.2 ns to 0.8 ns. It is closed by a timing ECO on t
 database, which resizes and adds cells but keeps the logic, floorplan, macros, pins, power grid
 and clock tree topology. Its views are built by the same recipe (``make views REVISION=flight``)
 from ``build/aisd_flight`` into ``build/views/flight/``, and checked by ``make check-views
-REVISION=flight``. The figures in this note are of the base revision. The recipe and its checks
-were also run on the base database with the flight constraints, into a scratch folder, and passed.
+REVISION=flight``. The figures in this note are of the base revision.
 
-The flight revision adds 155 cells, resizes 8 and moves 5 of the base's (``flight-sign-4``), and
-changes no pin, strap, macro or clock tree topology, so the chip's floorplan and power grid serve
-both. Its views were built and checked in run ``views-flight-1`` (``make views check-views
-REVISION=flight``), with every check passing. Its LEF equals the base's. Its clock insertion
-moves by less than 5 ps (``make clock-report``: 1.702 ns and register skew 0.341 ns at the slow
-corner, against 1.704 ns and 0.340 ns), and its Liberty views carry its own port timing. The
-``rst_n`` removal in ``shift`` has +0.235 ns at the fast corner in sign-off. Each revision's
-timing is tabled in the AISD revisions note.
+The flight revision adds 22 cells, resizes 6 and moves 4 of the base's 47,885 instances, which
+count its 105 antenna diodes and 15 macros too (``eco-12``). Of the added cells, 11 are slew
+buffers and 11 antenna diodes. It changes no pin, strap, macro or clock tree topology, so the
+chip's floorplan and power grid serve both, and every one of the 1,090 clock nets keeps the base's
+wires (eco-12). Its clock insertion moves by 6 ps (``make clock-report`` on eco-12: 2.096 ns and
+register skew 0.472 ns at the slow corner, against 2.102 ns and 0.478 ns). On the flow's extraction
+with the flight constraints it has a setup slack of +0.319 ns at the slow corner and a hold slack
+of +0.013 ns at the fast corner in ``func``, and +0.123 ns on the ``rst_n`` removal in ``shift`` at
+the fast corner (views-flight-2).
 
+The views of eco-12 (views-flight-2) are not fit for hand-off. Their GDS and LEF checks pass, and
+the LEF equals the base's, but both netlists fail to read. The ECO named one added buffer
+``5_hold_slew_115897`` and its net ``5_hold_slew_115887``, and ``write_verilog`` writes these
+names without the escape that a Verilog name starting with a digit needs (``aisd.v`` line 7739,
+syntax error). The netlist, SPEF, Liberty and SDC checks, which all read ``aisd.v`` or
+``aisd.pg.v``, therefore fail. The ECO now gives these buffers names that start with a letter,
+and the flight revision and its views must be made again with it.
+
+The sign-off run of eco-12 (``flight11-1``) stopped at the same line in eight of its checks
+(``gatesim``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``frozen``, ``power`` and ``ir``).
+Its timing checks passed, with a setup slack of +0.543 ns at the slow corner and a hold
+slack of +0.036 ns at the fast corner in ``func``, and +0.159 ns on the ``rst_n`` removal in
+``shift`` at the fast corner. Each revision's timing is tabled in the AISD revisions note.

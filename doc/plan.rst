@@ -824,20 +824,20 @@ Power grid
 
 The grid has three levels. Metal1 rails 0.44 um wide run along every row, the width of the cells'
 own rails. TopMetal1 straps 2.2 um wide run from the south to the north edge of the die, one VDD
-and one VSS strap in every 75.6 um (20 rows), 37.8 um apart, so that the block has 28 VDD and 29
-VSS straps. They are the block's supply pins. Every crossing of a rail with a strap of its own net
-carries a via stack with five cuts on each of Via1 to Via4 and two TopVia1. Over each macro, ten
-Metal5 straps per net, 2.0 um wide at a 12.0 um pitch, cross the macro's Metal4 supply pins
-(``VDD!``, ``VDDARRAY!``, ``VSS!``) with Via4 arrays of 18 to 24 cuts and meet the TopMetal1
-straps above with two TopVia1 at each crossing.
+and one VSS strap in every 75.6 um (20 rows), 37.8 um apart, so that the block has 28 VDD and 28
+VSS straps (``route-6``). They are the block's supply pins. Every crossing of a rail with a strap
+of its own net carries a via stack with five cuts on each of Via1 to Via4 and two TopVia1. Over
+each macro, ten Metal5 straps per net, 2.0 um wide at a 12.0 um pitch, cross the macro's Metal4
+supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) with Via4 arrays of 18 to 24 cuts and meet the
+TopMetal1 straps above with two TopVia1 at each crossing.
 
-The sizes below are derived from the workload power of ``signoff-2`` (68.5 mW at the typical
-corner) on the layout of ``route-2``. The figures are computed by ``scripts/grid_budget.py``,
-which reads the routed database, the sign-off power table per instance and the technology LEF of
-the PDK, and solves the grid with OpenROAD (``analyze_power_grid``) for several ways of feeding
-it::
+The sizes below are derived from the workload power of ``base11-2`` (58.1 mW at the typical
+corner) on the layout of ``route-6``, in run ``grid-2``. The figures are computed by
+``scripts/grid_budget.py``, which reads the routed database, the sign-off power table per
+instance and the technology LEF of the PDK, and solves the grid with OpenROAD
+(``analyze_power_grid``) for several ways of feeding it::
 
-   python3 scripts/grid_budget.py --signoff build/signoff/run4
+   python3 scripts/grid_budget.py --signoff build/signoff/base11-2 --out build/grid-2
 
 It runs for about 3 minutes on one core and fails when a source file, a line of the power table or
 a solver result cannot be read, when the solver does not reproduce the sign-off drop with the
@@ -847,22 +847,22 @@ share of the limit.
 Currents
 ~~~~~~~~
 
-Each rail carries the block's whole current, 68.5 mW / 1.2 V = 57.1 mA, of which 19.6 mA goes to
-the 15 macros and 37.5 mA to the cells (``signoff-2``). The averages follow from the counts, and
+Each rail carries the block's whole current, 58.1 mW / 1.2 V = 48.4 mA, of which 19.6 mA goes to
+the 15 macros and 28.8 mA to the cells (``base11-2``). The averages follow from the counts, and
 the largest currents come from the solver, over all five ways of feeding the grid shown under
 Drop.
 
 ===========================================  ============  =================================
 Path                                         Average       Largest
 ===========================================  ============  =================================
-TopMetal1 strap (28 VDD, 29 VSS)             2.04 mA       2.87 mA (VDD at x = 1,195.48 um,
+TopMetal1 strap (28 VDD, 28 VSS)             1.73 mA       2.54 mA (VSS at x = 1,006.48 um,
                                                            over demod A and B)
-rail stack, the load of 75.6 um of rail      10.7 uA       63 uA
-(3,519 VDD, 3,809 VSS)
-Metal1 rail beside a stack                   5.3 uA        90 uA
+rail stack, the load of 75.6 um of rail      8.3 uA        47 uA
+(3,486 VDD, 3,435 VSS)
+Metal1 rail beside a stack                   4.1 uA        76 uA
 Metal5 macro strap (150 per net)             0.13 mA       0.35 mA (demod A of engine 0)
-macro strap crossing a TopMetal1 strap       0.020 mA      0.044 mA (demod A of engine 0)
-(960 per net)
+macro strap crossing a TopMetal1 strap       0.019 mA      0.044 mA (demod A of engine 0)
+(1,020 per net)
 ===========================================  ============  =================================
 
 The macros draw the following, each spread over its ten straps per net. Engine 0 is the busiest,
@@ -875,8 +875,8 @@ Macro           Engine 0    Engines 1 and 2  Per strap, engine 0         Crossin
 demod A         3.52 mA     2.37 mA          0.352 mA                    8
 demod B         1.08 mA     0.73 mA          0.108 mA                    8
 sample          1.56 mA     1.04 mA          0.156 mA                    6
-extrinsic       1.19 mA     0.80 mA          0.119 mA                    3
-frame           1.01 mA     0.67 mA          0.101 mA                    7
+extrinsic       1.19 mA     0.80 mA          0.119 mA                    4
+frame           1.01 mA     0.67 mA          0.101 mA                    8
 ==============  ==========  ===============  ==========================  =====================
 
 Drop
@@ -902,24 +902,24 @@ At 125 C the metals rise by 33% to 37% (3,400 to 3,800 ppm/K, section 2.13). The
 gives no coefficient for the vias, so the factor 1.37 is applied to every layer.
 
 Worked by hand from the average loads, a 75.6 um rail segment has 0.135 x 75.6 / 0.44 = 23.2 ohm
-and drops 10.7 uA x 23.2 ohm / 8 = 0.03 mV at its middle. The stack above it has 4 x 20 / 5 +
-4.0 / 2 = 18.0 ohm and drops 0.19 mV at the average load and 1.13 mV at the largest (63 uA). The
+and drops 8.3 uA x 23.2 ohm / 8 = 0.02 mV at its middle. The stack above it has 4 x 20 / 5 +
+4.0 / 2 = 18.0 ohm and drops 0.15 mV at the average load and 0.84 mV at the largest (47 uA). The
 stacks, not the rails, set the block's drop. A macro strap drops 0.02 mV in Metal5 and 0.09 mV in
-its two TopVia1 at the largest crossing current. The heaviest TopMetal1 strap carries 2.87 mA
-spread over 1,447.74 um (``w`` = 2.0 uA/um) and has ``r`` = 0.021 / 2.2 = 0.0095 ohm/um. Fed by
+its two TopVia1 at the largest crossing current. The heaviest TopMetal1 strap carries 2.54 mA
+spread over 1,425.06 um (``w`` = 1.8 uA/um) and has ``r`` = 0.021 / 2.2 = 0.0095 ohm/um. Fed by
 the chip at points ``P`` apart, it drops ``w`` x ``r`` x ``P``\ :sup:`2` / 8 between feeds:
 
 ====================================  ==========
 Feeds ``P`` apart                     Drop
 ====================================  ==========
 151.2 um                              0.05 mV
-302.4 um                              0.22 mV
-604.8 um                              0.86 mV
-1,447.74 um (south and north edges)   4.95 mV
+302.4 um                              0.20 mV
+604.8 um                              0.78 mV
+1,425.06 um (south and north edges)   4.32 mV
 ====================================  ==========
 
 The ``ir`` check of sign-off feeds every TopMetal1 pin over its whole length, so its figure
-(0.09% in ``signoff-2``) leaves out the straps' own resistance. The solver reproduces it with the
+(0.08% in ``base11-2``) leaves out the straps' own resistance. The solver reproduces it with the
 same sources and then feeds the straps only where horizontal TopMetal2 straps of the chip would
 cross them, spread evenly over the die height. The figures are the worst drop on each rail, and the
 percentages are of the nominal 1.2 V, as sign-off counts them:
@@ -927,11 +927,11 @@ percentages are of the nominal 1.2 V, as sign-off counts them:
 =====================================  ========  ========  ========  ==========  ========
 Chip feed                              VDD       VSS       Worst     At 125 C    At 125 C
 =====================================  ========  ========  ========  ==========  ========
-whole TopMetal1 pins (as sign-off)     1.01 mV   1.13 mV   0.094%    1.55 mV     0.129%
-TopMetal2 straps 151.2 um apart (10)   1.04 mV   1.21 mV   0.101%    1.66 mV     0.138%
-302.4 um apart (5)                     1.20 mV   1.41 mV   0.118%    1.94 mV     0.161%
-604.8 um apart (3)                     1.68 mV   1.81 mV   0.151%    2.48 mV     0.207%
-south and north edges only             4.67 mV   4.54 mV   0.389%    6.41 mV     0.534%
+whole TopMetal1 pins (as sign-off)     0.86 mV   0.97 mV   0.080%    1.32 mV     0.110%
+TopMetal2 straps 151.2 um apart (10)   0.86 mV   1.02 mV   0.085%    1.40 mV     0.117%
+302.4 um apart (5)                     1.00 mV   1.17 mV   0.098%    1.61 mV     0.134%
+604.8 um apart (3)                     1.61 mV   1.52 mV   0.134%    2.21 mV     0.184%
+south and north edges only             3.88 mV   3.91 mV   0.326%    5.37 mV     0.447%
 =====================================  ========  ========  ========  ==========  ========
 
 Note that the routed database carries the platform's fitted wire resistances (Metal1 1.37 ohm/sq,
@@ -948,17 +948,17 @@ taken over all five ways of feeding above.
 =============================  ======================  =========  ==========  ======
 Path                           Limit                   Allowed    Largest     Margin
 =============================  ======================  =========  ==========  ======
-Metal1 rail, 0.44 um           1 mA/um (w > 0.36 um)   0.44 mA    0.090 mA    4.9
-Via1 to Via4, 5 cuts           0.4 mA per via          2.0 mA     0.063 mA    32
-Metal5 macro strap, 2.0 um     2 mA/um                 4.0 mA     0.168 mA    24
-TopVia1, 2 cuts                1.4 mA per via          2.8 mA     0.202 mA    14
-TopMetal1 strap, 2.2 um        15 mA/um                33 mA      1.38 mA     24
-TopVia2, 1 cut                 10 mA per via           10 mA      0.74 mA     13.5
+Metal1 rail, 0.44 um           1 mA/um (w > 0.36 um)   0.44 mA    0.076 mA    5.8
+Via1 to Via4, 5 cuts           0.4 mA per via          2.0 mA     0.047 mA    43
+Metal5 macro strap, 2.0 um     2 mA/um                 4.0 mA     0.133 mA    30
+TopVia1, 2 cuts                1.4 mA per via          2.8 mA     0.174 mA    16
+TopMetal1 strap, 2.2 um        15 mA/um                33 mA      1.17 mA     28
+TopVia2, 1 cut                 10 mA per via           10 mA      0.69 mA     14.6
 =============================  ======================  =========  ==========  ======
 
 The TopVia2 figure is the largest feed with TopMetal2 straps 302.4 um apart. Even the whole
-heaviest TopMetal1 strap (2.87 mA) through a single via would stay within one via's limit. The
-specification gives no limits at 125 C, so the smallest margin, 4.9 on Metal1, is not checked at
+heaviest TopMetal1 strap (2.54 mA) through a single via would stay within one via's limit. The
+specification gives no limits at 125 C, so the smallest margin, 5.8 on Metal1, is not checked at
 the slow corner's temperature.
 
 Chip connection
@@ -966,7 +966,7 @@ Chip connection
 
 The TopMetal1 pins run over the full height of the die, so the chip's horizontal TopMetal2 straps
 can cross them at any height. Each VDD strap lands on the 28 VDD pins and passes over the VSS
-pins, and each VSS strap lands on the 29 VSS pins. The SG13G2 Layout Rules Rev. 0.4 give, in
+pins, and each VSS strap lands on the 28 VSS pins. The SG13G2 Layout Rules Rev. 0.4 give, in
 sections 5.24 and 5.25:
 
 ========  ==========================================================  ========
@@ -989,21 +989,21 @@ TopVia2 at every crossing with a pin of their own net. Wider straps gain no thir
 5.82 um and would need the 5.00 um spacing of TM2.bR.
 
 ==================  ====================  =====================================================
-TopMetal2 width     TopVia2 per crossing  Via drop at the largest feed (0.74 mA, 302.4 um apart)
+TopMetal2 width     TopVia2 per crossing  Via drop at the largest feed (0.69 mA, 302.4 um apart)
 ==================  ====================  =====================================================
-2.0 um              1                     1.63 mV
-4.0 um              2                     0.81 mV
+2.0 um              1                     1.51 mV
+4.0 um              2                     0.75 mV
 ==================  ====================  =====================================================
 
 The straps of each net must be at most 302.4 um apart, with the first and the last within
 151.2 um of the south and north edges of the die, and 151.2 um apart is preferred. The largest
-current through one crossing is then 0.45 mA (151.2 um) or 0.74 mA (302.4 um).
+current through one crossing is then 0.39 mA (151.2 um) or 0.69 mA (302.4 um).
 
 Sizes kept
 ~~~~~~~~~~
 
-The 3% limit sets none of the sizes. At the widest chip pitch allowed the block uses 0.16% at
-125 C, and every path has a current-density margin of at least 4.9. The sizes are kept for these
+The 3% limit sets none of the sizes. At the widest chip pitch allowed the block uses 0.13% at
+125 C, and every path has a current-density margin of at least 5.8. The sizes are kept for these
 reasons:
 
 * The Metal1 rails are as wide as the cells' own rails (0.44 um).
@@ -1011,20 +1011,20 @@ reasons:
   2 x 0.42 = 2.10 um, rules TV1.a, TV1.b and TV1.d, section 5.21) and one TopVia2 with its
   enclosure (1.90 um). Current density alone would allow 0.2 um, below the layer's minimum of
   1.64 um (TM1.a).
-* At 75.6 um every Metal5 strap over the narrowest macro (``256x16``, 236.8 um wide) meets three
-  TopMetal1 straps of its net, and no rail stack carries more than 63 uA. TopMetal1 carries no
-  signals, so the pitch costs no routing, and ``route-2`` routed with zero overflow and zero
-  violations through the stacks.
+* At 75.6 um every Metal5 strap over the narrowest macro (``256x16``, 236.8 um wide) meets at
+  least three TopMetal1 straps of its net (four on ``route-6``), and no rail stack carries more
+  than 47 uA. TopMetal1 carries no signals, so the pitch costs no routing, and ``route-6`` routed
+  with zero overflow and zero violations through the stacks.
 * The Metal5 straps cross every Metal4 supply pin of a macro (2.81 um wide, 11.24 um apart per
-  net) with a Via4 array at each crossing. Their margin of 24 and their 0.1 mV drop would also
-  allow a 24 um pitch, which would free Metal5 tracks over the macros. The 12.0 um pitch is kept because ``route-2`` closed
-  with it and the grid is frozen for the flight revision.
+  net) with a Via4 array at each crossing. Their margin of 30 and their 0.1 mV drop would also
+  allow a 24 um pitch, which would free Metal5 tracks over the macros. The 12.0 um pitch is kept
+  because ``route-6`` closed with it and the grid is frozen for the flight revision.
 
 Drop budget
 ~~~~~~~~~~~
 
 The block's drop and the chip's add on each rail. With the chip's straps at most 302.4 um apart
-the block uses 0.161% (1.94 mV) of the 3% at 125 C, and 0.138% at 151.2 um. The block keeps a
+the block uses 0.134% (1.61 mV) of the 3% at 125 C, and 0.117% at 151.2 um. The block keeps a
 share of 0.25% (3.0 mV) per rail, which leaves room for activity above the workload (the
 sign-off power leaves out glitch power). The chip gets the rest, 2.75% (33.0 mV) per rail, from
 its supply to the block's TopMetal1 pins, the TopVia2 included.
