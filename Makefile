@@ -73,7 +73,7 @@ signoff: gds flight
 	taskset -c $(FLIGHT_SIGNOFF_CPUS) signoff run signoff/aisd_flight.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(FLIGHT_SIGNOFF_FLAGS) \
 	  --out build/signoff/aisd_flight > build/signoff/aisd_flight.log 2>&1 & flight=$$!; \
 	wait $$base || status=1; wait $$flight || status=1; \
-	tail -2 build/signoff/aisd.log build/signoff/aisd_flight.log; \
+	tail -n 2 build/signoff/aisd.log build/signoff/aisd_flight.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-flight BASE_BUILD=$(BUILD) || status=1; exit $$status
 

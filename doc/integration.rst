@@ -8,10 +8,11 @@ from TopMetal2, drives its clocks and resets and routes to its pins at the edges
 the ports is given in the AISD interface specification. The block's clocking, resets and
 floorplan are in the AISD decoder specification.
 
-Figures name the run that made them. ``route-6`` is the routed base revision of release 1.1,
-``base11-2`` its sign-off and ``eco-12`` the flight revision made on it. ``views-base-2`` and
-``views-flight-2`` are the runs of ``make views`` and ``make check-views`` that built and checked
-the hand-off views of the two revisions.
+Figures name the run that made them. ``route-6`` is the routed base revision of release 1.1 and
+``base11-2`` its sign-off. The clean rebuild of release 1.1 repeated that base with the same
+figures (sign-off run ``base11-3``) and made the flight revision on it (sign-off run
+``flight11-2``). ``views-base-3`` and ``views-flight-3`` are the runs of ``make views`` and
+``make check-views`` that built and checked the hand-off views of those two revisions.
 
 Outline
 -------
@@ -299,7 +300,8 @@ delays refer to one register clock pin for each clock
 ``u_regs/apb_prdata[0]_reg/CLK`` for ``pclk``, views-base-2), the one nearest the mean arrival at
 all three corners, so they must be read with the block's netlist.
 
-What ``make check-views`` checked in views-base-2, and what it did not:
+What ``make check-views`` checked in views-base-2, and what it did not (views-base-3 and
+views-flight-3 ran the same checks on the clean rebuild, and all passed):
 
 ============  ====================================================  ==============================================
 View          Checked (all passed)                                  Not checked
@@ -376,25 +378,20 @@ from ``build/aisd_flight`` into ``build/views/flight/``, and checked by ``make c
 REVISION=flight``. The figures in this note are of the base revision.
 
 The flight revision adds 22 cells, resizes 6 and moves 4 of the base's 47,885 instances, which
-count its 105 antenna diodes and 15 macros too (``eco-12``). Of the added cells, 11 are slew
-buffers and 11 antenna diodes. It changes no pin, strap, macro or clock tree topology, so the
-chip's floorplan and power grid serve both, and every one of the 1,090 clock nets keeps the base's
-wires (eco-12). Its clock insertion moves by 6 ps (``make clock-report`` on eco-12: 2.096 ns and
-register skew 0.472 ns at the slow corner, against 2.102 ns and 0.478 ns). On the flow's extraction
-with the flight constraints it has a setup slack of +0.319 ns at the slow corner and a hold slack
-of +0.013 ns at the fast corner in ``func``, and +0.123 ns on the ``rst_n`` removal in ``shift`` at
-the fast corner (views-flight-2).
+count its 105 antenna diodes and 15 macros too (the ECO's count in the clean rebuild). Of the added
+cells, 11 are slew buffers and 11 antenna diodes; sign-off counts 11 added, 6 resized and 4 moved
+(``flight11-2``). It changes no pin, strap, macro or clock tree topology, so the chip's floorplan
+and power grid serve both, and every one of the 1,090 clock nets keeps the base's wires. Its clock
+insertion moves by 6 ps (``make clock-report`` on the flight: 2.096 ns and register skew
+0.472 ns at the slow corner, against 2.102 ns and 0.478 ns). On the flow's extraction with the
+flight constraints it has a setup slack of +0.319 ns at the slow corner and a hold slack of
++0.013 ns at the fast corner in ``func`` (views-flight-3). In sign-off (``flight11-2``) it has a
+setup slack of +0.543 ns at the slow corner and a hold slack of +0.036 ns at the fast corner in
+``func``, and +0.159 ns on the ``rst_n`` removal in ``shift`` at the fast corner.
 
-The views of eco-12 (views-flight-2) are not fit for hand-off. Their GDS and LEF checks pass, and
-the LEF equals the base's, but both netlists fail to read. The ECO named one added buffer
-``5_hold_slew_115897`` and its net ``5_hold_slew_115887``, and ``write_verilog`` writes these
-names without the escape that a Verilog name starting with a digit needs (``aisd.v`` line 7739,
-syntax error). The netlist, SPEF, Liberty and SDC checks, which all read ``aisd.v`` or
-``aisd.pg.v``, therefore fail. The ECO now gives these buffers names that start with a letter,
-and the flight revision and its views must be made again with it.
+The flight's views of views-flight-3 pass every check, its LEF is the base's byte for byte, and its
+netlists link. The earlier flight revision ``eco-12`` named one buffer and its net with a leading
+digit (``5_hold_slew_115887``), which ``write_verilog`` writes without the escape that Verilog
+needs, so its netlists did not read; the ECO now prefixes these names with ``flight_``.
 
-The sign-off run of eco-12 (``flight11-1``) stopped at the same line in eight of its checks
-(``gatesim``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``frozen``, ``power`` and ``ir``).
-Its timing checks passed, with a setup slack of +0.543 ns at the slow corner and a hold
-slack of +0.036 ns at the fast corner in ``func``, and +0.159 ns on the ``rst_n`` removal in
-``shift`` at the fast corner. Each revision's timing is tabled in the AISD revisions note.
+Each revision's timing is tabled in the AISD revisions note.

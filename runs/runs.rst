@@ -70,8 +70,8 @@ database, which has the same DEF as ``flight-sign-4``) ran ``make views`` and ``
 check-views``. Every check passed on both, and each check was seen to fail on an altered copy in
 ``views-base-1`` (doc/integration.rst, section Views).
 
-Release 1.1, in progress
-------------------------
+Release 1.1
+-----------
 
 ========  ========  ====================================================  ==============================
 Run       Commit    What                                                  Result
@@ -98,6 +98,28 @@ base11-2  8f3ccdf   full sign-off of route-6                              29 pas
                                                                           --record); 58.11 mW
 eco-12    8f3ccdf   flight ECO on route-6                                 22 / 6 / 4 cells, 0 clock
                                                                           nets changed
+flight11  8f3ccdf   full sign-off of eco-12                               timing passes (setup +0.543,
+-1                                                                        hold +0.036 ns); 8 checks fail
+                                                                          to read a net name that
+                                                                          starts with a digit
+views-    8f3ccdf   views of route-6 and eco-12, grid of route-6          base passes; flight netlists
+base-2,                                                                   fail to read (same name);
+-flight-2,                                                                grid kept, 0.134% block drop
+grid-2
+ci-11     c7658fc   .ci/run in a clean clone, empty HOME, cores 8-14      passes, 9 minutes 
+base11-3  c7658fc   clean make signoff beside the locked files, empty     SIGNOFF PASS, 29 pass, with
+                    build folder, 8 threads: base                         --record; 58.11 mW, setup
+                                                                          +0.546, hold +0.056 ns; same
+                                                                          figures as route-6, base11-2
+flight11  c7658fc   same run: flight ECO and its sign-off                 SIGNOFF PASS, 30 pass; 11 / 6 /
+-2                                                                        4 cells, 0 clock nets changed;
+                                                                          58.12 mW, setup +0.543, hold
+                                                                          +0.036 ns; own checks pass on
+                                                                          both (106 minutes in all)
+views-    c7658fc   views of base11-3 and flight11-2 on core 14           all 60 checks pass on each
+base-3,
+-flight-3
 ========  ========  ====================================================  ==============================
 
-Records: runs/route-1.1.rst, runs/power-1.1.rst, runs/eco-clock.rst, runs/hold-gap.rst.
+Records: runs/route-1.1.rst, runs/power-1.1.rst, runs/eco-clock.rst, runs/hold-gap.rst,
+runs/views-1.1.rst, doc/revision_tables.rst.

@@ -1,5 +1,5 @@
-views-base-2, views-flight-2 and grid-2: hand-off views and grid of release 1.1
-===============================================================================
+views-base-2/3, views-flight-2/3 and grid-2: hand-off views and grid of release 1.1
+=================================================================================
 
 Release 1.1 shrank the outline, so the hand-off views, the pin tables and the grid derivation of
 release 1.0 no longer describe the block. They were made again from the 1.1 base (``route-6``),
@@ -99,6 +99,36 @@ corner in ``func`` with the flight constraints, and +0.123 ns on the ``rst_n`` r
 ``shift``. ``make clock-report`` on eco-12 gave an insertion of 2.096 ns and a register skew of
 0.472 ns at the slow corner, against 2.102 ns and 0.478 ns on the base.
 
+Views of the clean run (views-base-3, views-flight-3)
+-----------------------------------------------------
+
+Both revisions were then made again by the clean ``make signoff`` of commit c7658fc (runs
+``base11-3`` and ``flight11-2``, runs/runs.rst), whose flight ECO names its slew buffers
+``flight_5_hold_slew_*``. The views of both were built and checked on core 14 alone::
+
+   make views check-views REVISION=base VIEWS_BUILD_base=<clean>/build/aisd VIEWS_CPUS=14 VIEWS_THREADS=1
+   make views check-views REVISION=flight VIEWS_BUILD_flight=<clean>/build/aisd_flight VIEWS_CPUS=14 VIEWS_THREADS=1
+
+Each took 12 to 15 minutes, and each passed all 60 checks (``view checks passed: base``, ``view
+checks passed: flight``). The base's figures are those of ``views-base-2`` to the last digit
+printed. The flight's netlists now link (``pass link_aisd.v 0 warnings``), its LEF is the base's
+byte for byte, and its models match the full netlist within 0.8 ps::
+
+   pass slow_setup               worst -0.0000 ns at msg_tready (block 0.9286, model 0.9286), tolerance 0.010
+   pass slow_clock_to_output     worst -0.0008 ns at apb_prdata[21] (block 1.2178, model 1.2169), tolerance 0.010
+   pass fast_hold                worst +0.0000 ns at smp_data[28] (block 0.4017, model 0.4017), tolerance 0.010
+   pass func_slacks              346 slacks within 0.001 ns of the project's constraints, 0 not
+
+Worst slacks with the hand-off constraints (flow extraction, ``func``; the flight's carry its
+0.06 ns hold uncertainty):
+
+=========  =============  ============  ============  ============  ============  ============
+Revision   max slow       min slow      max typ       min typ       max fast      min fast
+=========  =============  ============  ============  ============  ============  ============
+base       +0.322         +0.170        +1.743        +0.095        +2.389        +0.033
+flight     +0.319         +0.150        +1.746        +0.075        +2.385        +0.013
+=========  =============  ============  ============  ============  ============  ============
+
 Grid
 ----
 
@@ -133,11 +163,10 @@ change of the grid or of the chip's strap rules.
 Not checked
 -----------
 
-The flight views have no passing netlist, SPEF, Liberty or SDC check, and the altered-copy runs
-were made on the base only. The flight's sign-off figures in the notes (setup, hold and the
-``rst_n`` removal) come from the timing checks of ``flight11-1``, a run that failed elsewhere.
-``make check-frozen`` was not run on eco-12. The remark of the Power grid section that the
-platform's fitted wire resistances give a drop four to five times higher was not measured again.
-``make clock-report`` on route-6 notes a macro clock lead of 0.482 to 0.605 ns at the slow corner,
-just outside the planned 0.40 to 0.60 ns. ``make scan-shift`` on the route-6 netlist passed on
-all nine chains, with its work folder under build/views-work.
+The altered-copy runs were made on the base's views only (``views-base-2``); the flight's views
+are checked by the same scripts. The remark of the Power grid section that the platform's fitted
+wire resistances give a drop four to five times higher was not measured again. ``make
+clock-report`` on route-6 notes a macro clock lead of 0.482 to 0.605 ns at the slow corner, just
+outside the planned 0.40 to 0.60 ns. ``make scan-shift`` on the route-6 netlist passed on all nine
+chains, with its work folder under build/views-work. The grid was not solved again on the clean
+run's power, which is within 0.01 mW of ``base11-2``'s (runs/power-1.1.rst).

@@ -13,110 +13,121 @@ The block is built on IHP SG13G2 at 134.4 MHz as one hardened level with 15 SRAM
 
 Two revisions are delivered: the base revision (engineering model), the flow's routed database,
 and the flight revision (flight model), a timing ECO on it for hold uncertainty 0.06 ns and a
-max transition of 0.8 ns (doc/revisions.rst). **Release 1.0 is commit 22eaa1a**: `signoff run
---release` gave SIGNOFF PASS with nothing open on both configurations (runs/release-1.rst), after
-a clean `make signoff` at commit c937476 had given SIGNOFF PASS on both and the own checks had
-passed on both. Both revisions are signed off.
+max transition of 0.8 ns (doc/revisions.rst). **Release 1.0 is commit 22eaa1a** (runs/release-1.rst).
+Release 1.1 recovers power and area with the same RTL, function and targets, and adds a goal of
+at most 60.0 mW of workload power on both revisions.
 
-The figures come from the clean `make signoff` at commit c937476 (base `signoff-3`, flight
-`flight-sign-4`), which rebuilt the base from an empty build folder with the same DEF and netlist
-as route-2 (commit 9623e1e) and made the flight revision from it (runs/runs.rst,
-runs/route-2.rst, runs/flight-1.rst).
+A clean `make signoff` of commit c7658fc, in a checkout beside the locked files with an empty
+build folder on 8 threads, rebuilt both revisions in 106 minutes (48 to the base's GDS, 24 for the
+flight ECO, 29 of sign-off on both side by side, then the own checks) and gave SIGNOFF PASS on
+both configurations, with `--record` (runs `base11-3` and `flight11-2`); the own checks passed on
+both. The 1.1 figures below come from those runs; base11-3 repeats the figures of the development
+run route-6 and its sign-off base11-2 (runs/runs.rst).
 
-| target | limit | base | flight | runs |
-|---|---|---|---|---|
-| setup, `clk` 7.440 ns, slow / typ / fast | WNS >= 0 | func +0.697 / +1.995 / +2.561 ns; shift +4.407 / +5.584 / +6.255 ns | func +0.699 / +1.992 / +2.563 ns; shift +4.407 / +5.584 / +6.255 ns | signoff-3, flight-sign-4 |
-| hold, slow / typ / fast | WNS >= 0 at 0.04 ns (base), 0.06 ns (flight) uncertainty | func +0.151 / +0.107 / +0.062 ns; shift +0.152 / +0.074 / +0.017 ns | func +0.204 / +0.145 / +0.080 ns; shift +0.204 / +0.145 / +0.080 ns | signoff-3, flight-sign-4 |
-| max transition | 1.2 ns (base), 0.8 ns (flight), and Liberty | no pin over | no pin over (58 before the ECO) | signoff-3, flight-sign-4 |
-| capacitance, fanout | Liberty | no pin over | no pin over | signoff-3, flight-sign-4 |
-| flight change | <= 4% added or resized, <= 2% moved, of 54,975 cells | n/a | 155 added, 8 resized, 5 moved (0.30%, 0.01%) | flight-sign-4 |
-| equivalence to the base | proved | n/a | equiv pass, frozen logic, ports, pins, outline, clock tree pass | flight-sign-4 |
-| bursts per second | >= 58,000 | 60,264 | same RTL | signoff-3 |
-| last sample to `msg_tlast` | <= 6,600 cycles | 6,439 | same RTL | signoff-3 |
-| turnaround | <= 6,900 cycles | 6,696 | same RTL | signoff-3 |
-| outline | 1.5:1 | die 2,171.52 x 1,447.74 um, 1.4999 | same | route-2 |
-| die area | <= 3,144,000 um2 (goal) | 3,143,800 um2 | same | signoff-3, flight-sign-4 |
-| starting utilization | 52% | 52.12% at the floorplan (54.53% routed) | same floorplan | route-2 |
-| cells | about 30,000 (estimate) | 46,525 synthesized, 54,869 routed, 3 engines | 157 added by the ECO | route-2, flight-1 |
-| port budgets, derates, exceptions | as the locked limits | sdc, constrained, exceptions pass | pass | signoff-3, flight-sign-4 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | same | route-2 |
-| insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 1.704 ns, 0.340 ns (own script, slow) | 1.702 ns, 0.341 ns (own script, slow) | signoff-3 own checks |
-| macro clock lead | 0.4 to 0.6 ns | 0.513 to 0.595 ns (slow) | same tree | route-2 |
-| hold buffers | < 10% of cell area | 0.78% (384 cells) | 1.08% (534 cells, 150 of them added by the ECO) | own checks |
-| global route overflow, router violations | 0 | 0, 0 | 0, 0 (open trunks found and routed again) | route-2, flight-1 |
-| DRC, LVS, antennas | clean | 0 markers, LVS 12 of 12, pass | 0 markers, LVS 12 of 12, pass | signoff-3, flight-sign-4 |
-| static IR drop | <= 3% per rail | 0.09% (the block keeps 0.25%, doc/plan.rst, Power grid) | 0.09% | signoff-3, flight-sign-4 |
-| power on the workload | reported | 68.5 mW | 68.5 mW | signoff-3, flight-sign-4 |
-| gate simulation, equivalence, RTL match | pass | pass | pass | signoff-3, flight-sign-4 |
-| coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | same bench | signoff-3 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (28 of 30 and 17 of 20 without the gating checks, which a release leaves out) | same RTL | signoff-3 |
-| scan | nine chains, shift simulated | 8 x 686 on `clk`, 72 on `pclk`; shift simulation passes on the final netlist | same chains, passes on the flight netlist | own checks |
+| target | limit | 1.0 base / flight | 1.1 base | 1.1 flight | runs |
+|---|---|---|---|---|---|
+| setup, `clk` 7.440 ns, slow / typ / fast | WNS >= 0 | func +0.697 / +0.699 ns at slow | func +0.546 / +1.827 / +2.460 ns; shift +4.728 / +5.787 / +6.389 ns | func +0.543 / +1.829 / +2.461 ns; shift +4.728 / +5.787 / +6.389 ns | base11-3, flight11-2 |
+| hold, slow / typ / fast | WNS >= 0 at 0.04 ns (base), 0.06 ns (flight) uncertainty | fast func +0.062 / +0.080 ns, shift +0.017 / +0.080 ns | func +0.195 / +0.114 / +0.056 ns; shift +0.195 / +0.114 / +0.056 ns | func +0.175 / +0.094 / +0.036 ns; shift +0.175 / +0.094 / +0.036 ns | base11-3, flight11-2 |
+| worst core-net transition, slow | 1.2 ns (base), 0.8 ns (flight) | 1.088 / 0.720 ns | 1.165 ns | 0.787 ns (test-enable pin of a unit clock gate) | `make core-slew` on base11-3, flight11-2 |
+| max transition, capacitance, fanout | constraints and Liberty | no pin over | no pin over | no pin over | base11-3, flight11-2 |
+| clock slew at register clock pins, typ | 150 ps (sign-off) | pass | pass | pass | base11-3, flight11-2 |
+| workload power | <= 60.0 mW (1.1 goal) | 68.48 / 68.53 mW | 58.11 mW | 58.12 mW | base11-3, flight11-2 |
+| flight change | <= 4% added or resized, <= 2% moved, of the base's placed cells | 155 / 8 / 5 of 54,975 | n/a | 11 added, 6 resized, 4 moved of 47,870 (the ECO counts 22 added with its 11 antenna diodes: 0.06%, 0.01%) | flight11-2 |
+| equivalence to the base, frozen parts | proved, pass | pass | n/a | equiv, frozen logic, ports, pins, outline, clock tree pass | flight11-2 |
+| clock wires of the flight | the base's | not held (trunks rerouted) | n/a | all 1,090 clock nets on the base's wires, 0 differing | `make flight` in the clean run |
+| bursts per second | >= 58,000 | 60,264 | 60,264 | same RTL | base11-3 |
+| last sample to `msg_tlast` | <= 6,600 cycles | 6,439 | 6,439 | same RTL | base11-3 |
+| turnaround | <= 6,900 cycles | 6,696 | 6,696 | same RTL | base11-3 |
+| outline | 1.5:1, die area <= 3,144,000 um2 (goal) | 2,171.52 x 1,447.74 um, 3,143,800 um2 | 2,137.44 x 1,425.06 um (1.4999), 3,045,980 um2 | same | route-6, base11-3 |
+| starting utilization | 52% | 52.12% | 51.89% with shared ties counted once | same floorplan | `make check-floorplan`, route-6 |
+| cells | about 30,000 (estimate) | 54,869 routed | 43,559 synthesized, 47,765 routed (47,870 placed with diodes) | 11 slew buffers and 11 antenna diodes added by the ECO | route-6, base11-3 |
+| cell area, routed | reported | 801,841 um2 | 729,679 um2 | 730,280 um2 | base11-3, flight11-2 |
+| tie cells | shared (1.1) | 5,785 | 880 | same | route-6 |
+| insertion delay, skew, slow | <= 3.0 ns, <= 0.6 ns | 1.704, 0.340 ns | 2.102, 0.478 ns | 2.096, 0.472 ns | `make clock-report` |
+| macro clock lead, slow | 0.4 to 0.6 ns (plan) | 0.513 to 0.595 ns | 0.482 to 0.605 ns | same tree | `make clock-report` |
+| hold buffers | < 10% of cell area | 0.78% / 1.08% | 1.13% (504 cells) | 1.13% (504 cells) | `make hold-share` |
+| global route overflow, router violations | 0 | 0, 0 | 0, 0 | 0, 0 | route-6, base11-3, flight11-2 |
+| DRC, LVS, antennas | clean | clean | 0 markers, LVS 12 of 12, pass | 0 markers, LVS 12 of 12, pass | base11-3, flight11-2 |
+| static IR drop | <= 3% per rail | 0.09% | 0.08% (block share 0.134% at 125 C, grid-2) | 0.08% | base11-3, grid-2 |
+| gate simulation, equivalence, RTL match | pass | pass | pass | pass | base11-3, flight11-2 |
+| coverage | 90% of lines and branches | 99.6%, 99.1% | 99.6%, 99.1% | same bench | base11-3 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | same RTL | base11-3 |
+| scan | nine chains, shift simulated | 8 x 686 on `clk`, 72 on `pclk`, passes | passes on the final netlist | passes on the flight netlist | own checks |
+
+## Release 1.1: what changed and why
+
+Sign-off's per-instance power of the 1.0 base showed the clock network, its buffers and the
+flip-flops' clock pins, taking more than half of the 68.48 mW, with nine clock gates, one per
+unit (runs/power-1.0.rst). Release 1.1 changes the back end only; the RTL stays frozen at
+9623e1e.
+
+- Synthesis puts a clock gate (`sg13g2_slgcp_1`) with `scan_en` as its test enable in front of
+  every bank of four or more registers with a load enable: 61 gates over 1,348 registers
+  (doc/plan.rst, Clock gating).
+- The clock tree is sized from its load: leaves start as `sg13g2_buf_2` and grow until their
+  transition meets a target derived from sign-off's 150 ps clock slew at the typical corner; each
+  bank gate drives one buffer of the tree's sizes; the branches are balanced with delay stages on
+  the placement estimate and again on a global route (doc/plan.rst, Floorplan).
+- Cells are sized down where setup keeps 0.3 ns for the flight change, and one tie cell serves up
+  to 8 tied pins within 180 um, derived from the kit (doc/plan.rst, Tie cells and Timing).
+- The flow repairs the reset ports' removal in shift with a 0.04 ns margin (doc/plan.rst, Timing).
+- The flight ECO keeps every clock net on the base's wires (`make check-clock-wires`) and repairs
+  hold to its uncertainty plus 0.005 ns, the measured gap to sign-off (runs/eco-clock.rst,
+  runs/hold-gap.rst).
+
+The recovered area shrinks the outline, which the flow computes from the 52% starting
+utilization. Power by part, 1.0 against 1.1 (`scripts/power_breakdown.py` on sign-off's
+per-instance tables, runs/power-1.1.rst):
+
+| part | 1.0 (signoff-3) | 1.1 base (base11-3) |
+|---|---|---|
+| scan flip-flops (5,560) | 23.56 mW | 19.71 mW |
+| SRAM macros (15) | 23.51 mW | 23.50 mW |
+| clock tree buffers | 13.83 mW (881, `sg13g2_buf_8` and `_16`) | 7.22 mW (1,018, 771 of them `sg13g2_buf_2`) |
+| clock gates | 0.05 mW (9) | 0.14 mW (9 + 61) |
+| hold and delay cells | 0.10 mW (384) | 0.15 mW (508) |
+| other logic and buffers | 7.44 mW | 7.38 mW |
+| **total** | **68.48 mW** | **58.11 mW** |
+
+| measure | predicted before its run | measured |
+|---|---|---|
+| tree sized from its load | about 8 mW | 6.6 mW in the tree (7.0 mW on route-3, pw-1; the gate buffers and balance stages of route-6 took back 0.4 mW) |
+| bank gates from synthesis | 3 to 5 mW at the registers' clock pins | 3.85 mW at the flip-flops, for 0.11 mW in the bank gates |
+| sizing down with slack | not predicted | under 0.1 mW |
+| shared ties (5,785 to 880) | area only | tie area 41,985 to 6,379 um2, no power |
+
+
+Runs on the way: runs/route-1.1.rst (route-3 to route-6), runs/power-1.1.rst, runs/eco-clock.rst,
+runs/hold-gap.rst, runs/views-1.1.rst, runs/release-1.1.rst; all in runs/runs.rst.
 
 ## Open items and weak points
 
 The list of open items is tb/pending, which holds only the locked row `*`. These are not judged by `signoff`, or are judged only in part:
 
-- The clean `make signoff` ran in a checkout with no copy of the locked files beside it, so its
-  lock check was not applicable; the release runs compared the lock.
 - Mutants 12 (demod A's bit mask held at 1) and 107 (the check's `start` term) survive and are
   argued, not proved, to be invisible at the ports (runs/mutants-3.rst). The clock-gating checks
   that catch three others run as an extra bench on the RTL only, which a release does not count
-  (28 of 30 and 17 of 20 by the main bench alone).
+  (28 of 30 and 17 of 20 by the main bench alone). The bank gates of 1.1 come from synthesis, so
+  that bench does not see them; sign-off's equivalence and gate simulation do.
 - `equiv` and `rtl` compare the functional mode; shift rests on the scan shift simulation, which
   checks the chains' connection and order, not their timing.
 - DRC ran without the density rules; the chip fills (doc/integration.rst).
-- Timed with the hand-off views, whose parasitics are the flow's extraction, the base shows
-  -0.017 ns on the `rst_n` removal in shift at the fast corner, where sign-off measures +0.017 ns.
-  The flight revision repairs that path (+0.235 ns in sign-off).
-- The ECO's router twice cut the clock trunks `clk_band_1` and `clk_band_2` next to changed cells
-  without a violation. The ECO now finds such nets on the extraction and routes them again, but
-  the cause inside the router is not known (runs/flight-1.rst).
-- Tie cells are not shared (5,128, of which 2,296 lie in the rows along the macro pin edges), the scan chains run
-  17 to 22 mm each, the locked size of 60,000 cells does not match the 30,000 estimate of the
-  plan, and the bench's backtoback run depends on workload burst 4 failing.
-
-## Release 1.1 (in progress, not signed off)
-
-Release 1.1 recovers power and area with the same RTL and targets, and adds a goal of at most
-60.0 mW of workload power on both revisions (signoff/aisd.toml, signoff/aisd_flight.toml). The
-changes so far (runs/route-1.1.rst, runs/power-1.1.rst, runs/eco-clock.rst, runs/hold-gap.rst):
-
-- Synthesis puts a clock gate with `scan_en` as its test enable in front of every bank of four or
-  more registers with a load enable: 61 gates over 1,348 registers (doc/plan.rst, Clock gating).
-- The leaf tree is sized from its load, starting from `sg13g2_buf_2`, and its branches are
-  balanced with delay stages (doc/plan.rst, Floorplan).
-- Cells are sized down where setup keeps 0.3 ns, and the tie cells are shared: 880 in place of
-  5,785, with the fanout and wire length derived from the kit (doc/plan.rst, Tie cells).
-- The flight ECO keeps every clock net on the base's wires, checked by `make check-clock-wires`,
-  and its hold margin is the measured gap to sign-off, 0.005 ns in place of 0.06 ns.
-
-| figure | 1.0 | 1.1 so far | run, commit |
-|---|---|---|---|
-| workload power | 68.48 mW | 57.93 mW (57.82 mW without shared ties) | base11-1 on route-5, d1bf9ac (pw-1 on route-3) |
-| tie cells | 5,785 | 880 | route-4, route-5 |
-| routed cells | 54,869 | 47,705 | route-2; route-5, d1bf9ac |
-| cell area (routed) | 801,841 um2 | 728,373 um2 | route-2; route-5, d1bf9ac |
-| die | 2,171.52 x 1,447.74 um | 2,137.44 x 1,425.06 um | route-5, d1bf9ac |
-| clock skew, slow | 0.340 ns | 0.643 ns, over the 0.6 ns limit | route-5, d1bf9ac |
-
-Open for 1.1: the sign-off run of the base (base11-1, route-5, commit d1bf9ac) passes 27 checks,
-DRC, LVS, power (57.93 mW) and the goals among them, with setup +0.364 ns at the slow corner. It
-fails `record`, because it was not run with `--record` and 1.1 moves the recorded figures, and it fails `clocks`, with 60 register clock pins over sign-off's 150 ps clock slew at the
-typical corner (243.7 ps at most, behind `sg13g2_buf_2` leaves sized for 0.25 ns at the slow
-corner), and `slack`, with the `rst_n` removal in shift at the fast corner at -0.014 ns; the
-skew of the balanced tree is over its limit (runs/route-1.1.rst gives the cause and the next
-step); the flight revision has not been made on the new base; neither revision
-has a sign-off run, a clean rebuild or a release run; the grid derivation, the integration
-notes, the pin tables, the views and the revision note still describe 1.0. Release 1.0 stays as
-released at 22eaa1a.
-
-Weak points found on the way: the floorplan's 50% band along each macro pin edge is a hard
-blockage to the detailed placer, so the band is empty after placement in 1.0 and 1.1 alike; the
-tie sharing checks its wire length before legalization, which lengthened one net from 161 to
-178 um in a trial (limit 180 um), and static timing cannot check tie nets, whose cells have no
-arcs; scripts/core_slew.tcl reads the kit's Liberty, whose pin capacitance ranges make it a few
-picoseconds more pessimistic than sign-off; the clock-wire hold in the ECO was tried on the 1.0
-base only (eco-10), with no sign-off run on it.
+- One macro leads the registers' mean clock arrival by 0.605 ns at the slow corner, 5 ps over the
+  plan's 0.4 to 0.6 ns; `make clock-report` notes it without failing. The read paths pass setup.
+- The worst core-net transition is 1.165 ns against 1.2 ns on the base and 0.787 ns against
+  0.8 ns on the flight (`make core-slew` on base11-3 and flight11-2, doc/revision_tables.rst); the
+  flow's repair keeps a 10% slew margin on its own extraction only, and sign-off's extraction eats
+  most of it.
+- Timed with the hand-off views, whose parasitics are the flow's extraction, the base's setup is
+  +0.322 ns where sign-off reads +0.546 ns (runs/views-1.1.rst).
+- The floorplan's 50% band along each macro pin edge is a hard blockage to the detailed placer,
+  so the band is empty after placement, in 1.0 and 1.1 alike.
+- The tie sharing checks its wire length before legalization (one net grew from 161 to 178 um in a
+  trial, limit 180 um), and static timing cannot check tie nets, whose cells have no arcs.
+- `scripts/core_slew.tcl` reads the kit's Liberty, whose pin capacitance ranges make it a few
+  picoseconds more pessimistic than sign-off.
+- The locked size of 60,000 cells does not match the 30,000 estimate of the plan, and the bench's
+  backtoback run depends on workload burst 4 failing.
 
 ## RTL freeze
 
@@ -145,9 +156,9 @@ It regenerates the test cases and compares them with the committed ones, runs
 through synthesis, floorplan, power grid, placement and scan stitching, checks the placed design
 against the floorplan and scan targets, and runs `signoff run --early` on the placed database.
 
-`make signoff` rebuilds both revisions from a clean checkout (about 35 minutes to the base's GDS
-and about 30 for the flight ECO, on 8 threads), runs every sign-off check on both configurations side by
-side (signoff/aisd.toml and signoff/aisd_flight.toml, about 40 minutes, most of it DRC), then the
+`make signoff` rebuilds both revisions from a clean checkout (48 minutes to the base's GDS and
+24 for the flight ECO, on 8 threads, in base11-3), runs every sign-off check on both configurations side by
+side (signoff/aisd.toml and signoff/aisd_flight.toml, about 30 minutes, most of it DRC), then the
 project's own checks on both. `signoff` is the sign-off; only its SIGNOFF PASS signs a revision
 off. The own checks judge what it does not: the scan chains, unknowns after reset, the floorplan,
 clock and hold budgets of the plan, and for the flight the grid, macro places and clock tree
@@ -165,6 +176,8 @@ topology against the base.
 | `make own-checks` | the five checks above |
 | `make flight` | the flight revision: the timing ECO of eco/ on the base's routed database, into build/aisd_flight/ |
 | `make check-frozen` | grid, macro places and clock tree topology of the flight against the base; `FROZEN_BREAK=1` moves a macro in a copy |
+| `make check-clock-wires` | every clock net of the flight on the base's wires |
+| `make core-slew` | worst core-net transition of a revision at every mode and corner, on a sign-off run's extraction (`CORE_SLEW_CONFIG`, `CORE_SLEW_ODB`, `CORE_SLEW_SIGNOFF`) |
 | `make own-checks-flight` | check-frozen, clock-report, hold-share and scan-shift on the flight revision (the four-state run reads the RTL, which both share) |
 | `make views`, `make check-views` | hand-off views of each revision under build/views/ and their checks (doc/integration.rst, section Views) |
 | `make signoff` | both revisions built, every sign-off check on both, then the own checks on both |
