@@ -119,7 +119,10 @@ flight11  c7658fc   same run: flight ECO and its sign-off                 SIGNOF
 views-    c7658fc   views of base11-3 and flight11-2 on core 14           all 60 checks pass on each
 base-3,
 -flight-3
+release-  25ce0bc   signoff run --release on the databases of base11-3    SIGNOFF PASS on both, nothing
+base-2,             and flight11-2 (runs/release-1.1.rst)                 open, record compared
+-flight-2
 ========  ========  ====================================================  ==============================
 
 Records: runs/route-1.1.rst, runs/power-1.1.rst, runs/eco-clock.rst, runs/hold-gap.rst,
-runs/views-1.1.rst, doc/revision_tables.rst.
+runs/views-1.1.rst, runs/release-1.1.rst, doc/revision_tables.rst.

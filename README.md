@@ -17,7 +17,9 @@ max transition of 0.8 ns (doc/revisions.rst). **Release 1.0 is commit 22eaa1a** 
 Release 1.1 recovers power and area with the same RTL, function and targets, and adds a goal of
 at most 60.0 mW of workload power on both revisions.
 
-A clean `make signoff` of commit c7658fc, in a checkout beside the locked files with an empty
+**Release 1.1 is commit 25ce0bc**: `signoff run --release` gave SIGNOFF PASS with nothing open
+on both configurations (runs `release-base-2` and `release-flight-2`, runs/release-1.1.rst).
+Both revisions are signed off. A clean `make signoff` of commit c7658fc, in a checkout beside the locked files with an empty
 build folder on 8 threads, rebuilt both revisions in 106 minutes (48 to the base's GDS, 24 for the
 flight ECO, 29 of sign-off on both side by side, then the own checks) and gave SIGNOFF PASS on
 both configurations, with `--record` (runs `base11-3` and `flight11-2`); the own checks passed on
