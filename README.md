@@ -53,7 +53,7 @@ run route-6 and its sign-off base11-2 (runs/runs.rst).
 | static IR drop | <= 3% per rail | 0.09% | 0.08% (block share 0.134% at 125 C, grid-2) | 0.08% | base11-3, grid-2 |
 | gate simulation, equivalence, RTL match | pass | pass | pass | pass | base11-3, flight11-2 |
 | coverage | 90% of lines and branches | 99.6%, 99.1% | 99.6%, 99.1% | same bench | base11-3 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | same RTL | base11-3 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 (28 of 30, 17 of 20 at the release, which leaves out the gating bench) | same RTL | base11-3, release-base-2 |
 | scan | nine chains, shift simulated | 8 x 686 on `clk`, 72 on `pclk`, passes | passes on the final netlist | passes on the flight netlist | own checks |
 
 ## Release 1.1: what changed and why
