@@ -1,6 +1,7 @@
 # aisd: rtl to placement, sign-off and the project's own checks
 
-BUILD ?= build/aisd
+CONFIG ?= aisd
+BUILD ?= build/$(CONFIG)
 THREADS ?= 8
 PYTHON ?= python3
 SIGNOFF_THREADS ?= 7
@@ -117,3 +118,14 @@ core-slew:
 	wait; failed=0; for mode in func shift; do for corner in $(CORE_SLEW_CORNERS); do \
 	  echo "$$mode $$corner: $$(tail -1 $(CORE_SLEW_DIR)/$$mode.$$corner.log)"; \
 	  test -s $(CORE_SLEW_DIR)/$$mode.$$corner.tsv || failed=1; done; done; exit $$failed
+
+# LEF abstract of the 150 MHz grade against the 134.4 MHz grade's, so that either drops into the
+# same place; ABSTRACT_BREAK=PIN moves that pin in the candidate, and the check must then fail
+ABSTRACT_REFERENCE ?= build/views/aisd/base/aisd.lef
+ABSTRACT_CANDIDATE ?= build/views/aisd_150/base/aisd.lef
+ABSTRACT_BREAK ?=
+
+.PHONY: check-abstract
+check-abstract:
+	@$(PYTHON) scripts/compare_abstract.py --reference $(ABSTRACT_REFERENCE) --candidate $(ABSTRACT_CANDIDATE) \
+	  $(if $(ABSTRACT_BREAK),--break-pin '$(ABSTRACT_BREAK)')

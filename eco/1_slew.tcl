@@ -15,12 +15,12 @@ set_parasitics
 set_cell_limits
 read_eco_parasitics
 count_violations 0_start
-report_check_types -max_slew -max_capacitance -violators > $reports/0_start.electrical.txt
+with_test_ports_free { report_check_types -max_slew -max_capacitance -violators > $reports/0_start.electrical.txt }
 
 # slew and load to the flight limits, on the extraction and then on the estimate
 repair_extracted_slews flight_slew
 count_violations 1_slew_extracted
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+with_test_ports_free { repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin }
 legalize_changed $base
 read_eco_parasitics
 count_violations 1_slew

@@ -241,8 +241,7 @@ proc read_eco_parasitics {} {
 }
 
 proc count_violations {tag} {
-    set slews [sta::max_slew_violation_count]
-    set loads [sta::max_capacitance_violation_count]
+    lassign [with_test_ports_free { list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] }] slews loads
     set hold [list [worst_slack min slow] [worst_slack min fast]]
     puts [format "%s: %d slew and %d capacitance violations; setup wns %s ns (slow); hold wns %s ns (slow), %s ns (fast)" \
         $tag $slews $loads [worst_slack max slow] {*}$hold]
@@ -250,7 +249,7 @@ proc count_violations {tag} {
 
 proc electrical_violators {} {
     sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
+    with_test_ports_free { report_check_types -max_slew -max_capacitance -violators }
     set text [sta::redirect_string_end]
     set drivers {}
     foreach line [split $text \n] {

@@ -1,14 +1,14 @@
-FLIGHT ?= build/aisd_flight
-FLIGHT_FUNC_SDC ?= constraints/aisd_flight.func.sdc
-FLIGHT_SHIFT_SDC ?= constraints/aisd_flight.shift.sdc
+FLIGHT ?= build/$(CONFIG)_flight
+FLIGHT_FUNC_SDC ?= constraints/$(CONFIG)_flight.func.sdc
+FLIGHT_SHIFT_SDC ?= constraints/$(CONFIG)_flight.shift.sdc
 
 BASE_BUILD ?= $(BUILD)
-ECO_ENV = BUILD=$(FLIGHT) BASE=$(BASE_BUILD) FLOW_DIR=flow FLOW_SETTINGS=eco/settings.tcl FLOW_THREADS=$(FLOW_THREADS)
+ECO_ENV = BUILD=$(FLIGHT) BASE=$(BASE_BUILD) FLOW_DIR=flow FLOW_SETTINGS=eco/settings.tcl GRADE_SETTINGS=$(FLOW_SETTINGS) FLOW_THREADS=$(FLOW_THREADS)
 RUN_ECO = taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit
 
 # each step reruns when the content of its scripts or of the base's inputs changes
 eco_content = $(shell { echo '$(2)'; cat $(1); } | sha1sum | cut -c1-40)
-ECO_SLEW_HASH := $(call eco_content,flow/common.tcl flow/settings.tcl eco/settings.tcl eco/common.tcl eco/1_slew.tcl $(FLIGHT_FUNC_SDC),$(FINAL_HASH))
+ECO_SLEW_HASH := $(call eco_content,flow/common.tcl $(SETTINGS_FILES) eco/settings.tcl eco/common.tcl eco/1_slew.tcl $(FLIGHT_FUNC_SDC),$(FINAL_HASH))
 ECO_HOLD_HASH := $(call eco_content,eco/2_hold.tcl,$(ECO_SLEW_HASH))
 ECO_SHIFT_HASH := $(call eco_content,eco/2_hold.tcl $(FLIGHT_SHIFT_SDC),$(ECO_HOLD_HASH))
 ECO_ROUTE_HASH := $(call eco_content,eco/4_route.tcl,$(ECO_SHIFT_HASH))
@@ -111,10 +111,10 @@ check-clock-wires:
 
 # fast-corner hold of the flight by the flow's extraction against sign-off's, endpoint by endpoint
 HOLD_GAP_MODE ?= func
-HOLD_GAP_SIGNOFF ?= build/signoff/aisd_flight/timing/$(HOLD_GAP_MODE)/fast_1p32V_m40C/sta.tsv
+HOLD_GAP_SIGNOFF ?= build/signoff/$(CONFIG)_flight/timing/$(HOLD_GAP_MODE)/fast_1p32V_m40C/sta.tsv
 
 .PHONY: hold-gap
 hold-gap:
 	@mkdir -p $(FLIGHT)/logs
-	@$(ECO_ENV) SDC_FILE=constraints/aisd_flight.$(HOLD_GAP_MODE).sdc HOLD_GAP_SIGNOFF=$(HOLD_GAP_SIGNOFF) $(RUN_ECO) scripts/hold_gap.tcl > $(FLIGHT)/logs/hold_gap.$(HOLD_GAP_MODE).log 2>&1 || { tail -5 $(FLIGHT)/logs/hold_gap.$(HOLD_GAP_MODE).log; exit 1; }
+	@$(ECO_ENV) SDC_FILE=constraints/$(CONFIG)_flight.$(HOLD_GAP_MODE).sdc HOLD_GAP_SIGNOFF=$(HOLD_GAP_SIGNOFF) $(RUN_ECO) scripts/hold_gap.tcl > $(FLIGHT)/logs/hold_gap.$(HOLD_GAP_MODE).log 2>&1 || { tail -5 $(FLIGHT)/logs/hold_gap.$(HOLD_GAP_MODE).log; exit 1; }
 	@sed -n '/^endpoints/,$$p' $(FLIGHT)/logs/hold_gap.$(HOLD_GAP_MODE).log

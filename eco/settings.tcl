@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source $::env(GRADE_SETTINGS)
 
 # flight eco
 set eco_slew_margin 10

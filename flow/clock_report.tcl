@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/common.tcl
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "6_final"}]
 if {[info exists ::env(INSERTION_LIMIT)]} { set clock_insertion_limit $::env(INSERTION_LIMIT) }
 if {[info exists ::env(SKEW_LIMIT)]} { set clock_skew_limit $::env(SKEW_LIMIT) }
+if {[info exists ::env(MACRO_LEAD)]} { set macro_clock_lead $::env(MACRO_LEAD) }
 if {![file exists $build/$stage.odb]} { flow_error "no database $build/$stage.odb" }
 load_stage $stage
 set ::clock_tree_built 1
@@ -91,7 +92,8 @@ foreach clock {clk pclk} {
                 $clock $corner $macro_count $macro_low $macro_high [expr {$mean - $macro_high}] [expr {$mean - $macro_low}]]
             lassign $macro_clock_lead lead_low lead_high
             if {$corner eq "slow" && ($mean - $macro_high < $lead_low || $mean - $macro_low > $lead_high)} {
-                say [format "note: macro lead outside the planned %.2f to %.2f ns" $lead_low $lead_high]
+                lappend failures [format "%s macro lead %.3f to %.3f ns outside %.2f to %.2f" \
+                    $clock [expr {$mean - $macro_high}] [expr {$mean - $macro_low}] $lead_low $lead_high]
             }
         }
         dict for {domain values} $domains {
@@ -114,5 +116,5 @@ if {[llength $failures]} {
     foreach failure $failures { puts "FAIL $failure" }
     exit 1
 }
-puts [format "pass: insertion within %.2f ns and register skew within %.2f ns at the slow corner" \
-    $clock_insertion_limit $clock_skew_limit]
+puts [format "pass: insertion within %.2f ns, register skew within %.2f ns and macro lead within %.2f to %.2f ns at the slow corner" \
+    $clock_insertion_limit $clock_skew_limit {*}$macro_clock_lead]

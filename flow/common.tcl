@@ -231,3 +231,53 @@ proc port_reference {clock} {
     if {[llength $names] != 1} { flow_error "the constraints chose [llength $names] reference pins for $clock" }
     return [list -clock $clock -reference_pin $::clock_arrival::chosen([lindex $names 0])]
 }
+
+# Case analysis holds scan_en and test_mode, and repair skips held nets, so their trees are
+# released while nets are repaired and slews counted. The shift constraints hold them at 1.
+proc with_test_ports_free {script} {
+    set ports [get_ports {scan_en test_mode}]
+    set value [string match *.shift.sdc $::env(SDC_FILE)]
+    unset_case_analysis $ports
+    set failed [catch {uplevel 1 $script} result]
+    set_case_analysis $value $ports
+    if {$failed} { error $result }
+    return $result
+}
+
+# nets of the scan enable and test mode trees, from the ports through buffers and inverters
+proc test_enable_nets {} {
+    set block [ord::get_db_block]
+    set queue [lmap name {scan_en test_mode} {[$block findBTerm $name] getNet}]
+    set found {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $found [$net getName]]} continue
+        dict set found [$net getName] $net
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# The scan enable and test mode trees are repaired to a transition target of their own, tighter
+# than the core limit, because every scan flop and clock gate hangs on them and later repairs,
+# which see them only once released, would otherwise leave them at the core limit. Every other
+# net is held while this runs, and the constraints are read again afterwards.
+proc repair_test_enables {target} {
+    set block [ord::get_db_block]
+    set tree [test_enable_nets]
+    foreach net [$block getNets] { $net setDoNotTouch 1 }
+    foreach net $tree { $net setDoNotTouch 0 }
+    set_max_transition $target [current_design]
+    with_test_ports_free { repair_design }
+    foreach net [$block getNets] { $net setDoNotTouch 0 }
+    read_constraints
+    puts "test enables: [llength $tree] nets before repair, [llength [test_enable_nets]] after, transition target $target ns"
+}

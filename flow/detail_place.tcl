@@ -6,13 +6,12 @@ set_cell_limits
 source $::env(FLOW_DIR)/ties.tcl
 estimate_parasitics -placement
 
-# Case analysis holds scan_en and test_mode in functional mode, and repair skips held nets. They are
-# released while ports and nets are repaired, so that their trees get buffers.
-set test_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $test_ports
-buffer_ports -inputs -outputs
-repair_design
-set_case_analysis 0 $test_ports
+with_test_ports_free {
+    buffer_ports -inputs -outputs
+    repair_design
+}
+repair_test_enables $test_enable_slew
+estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 report_timing_summary 5_repaired

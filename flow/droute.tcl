@@ -70,8 +70,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     estimate_parasitics -placement
     read_extracted 6_4_repair
     report_timing_summary 6_4_extracted_$round
-    set slews [sta::max_slew_violation_count]
-    set loads [sta::max_capacitance_violation_count]
+    lassign [with_test_ports_free { list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] }] slews loads
     puts "round $round: $slews slew and $loads capacitance violations"
     set hold [list [worst_slack min slow] [worst_slack min fast]]
     set shift_hold [in_shift_mode { list [worst_slack min slow] [worst_slack min fast] }]
@@ -89,10 +88,10 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     }
 
     global_route -start_incremental
-    repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin
+    with_test_ports_free { repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin }
     buffer_detours $round
     repair_timing -setup -setup_margin $route_repair_setup_margin
-    repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin
+    with_test_ports_free { repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin }
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
     in_shift_mode { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent }
     detailed_placement

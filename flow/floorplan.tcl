@@ -56,6 +56,10 @@ set row_height [expr {[$site getHeight] / $dbu}]
 set site_width [expr {[$site getWidth] / $dbu}]
 set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
 set core_width [expr {round(($aspect_ratio * ($core_height + 2 * $margin_y) - 2 * $margin_x) / $site_width) * $site_width}]
+if {[info exists die_size]} {
+    set core_width [expr {[lindex $die_size 0] - 2 * $margin_x}]
+    set core_height [expr {[lindex $die_size 1] - 2 * $margin_y}]
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, ratio %.4f, utilization %.2f%%" \

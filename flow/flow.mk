@@ -1,10 +1,14 @@
-BUILD ?= build/aisd
+CONFIG ?= aisd
+BUILD ?= build/$(CONFIG)
 NUM_ENGINES ?= 3
 FLOW_THREADS ?= 8
 FLOW_CPUS ?= 0-7
-FLOW_SETTINGS ?= flow/settings.tcl
+GRADE_SETTINGS_aisd = flow/settings.tcl
+GRADE_SETTINGS_aisd_150 = flow/settings_150.tcl
+FLOW_SETTINGS ?= $(GRADE_SETTINGS_$(CONFIG))
+SETTINGS_FILES = $(sort flow/settings.tcl $(FLOW_SETTINGS))
 CHECK_SETTINGS ?= $(FLOW_SETTINGS)
-FLOW_SDC ?= constraints/aisd.func.sdc
+FLOW_SDC ?= constraints/$(CONFIG).func.sdc
 YOSYS ?= yosys
 OPENROAD ?= openroad
 
@@ -19,7 +23,7 @@ RUN_OPENROAD = $(FLOW_ENV) taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit
 
 # Each stage reruns when the content of its inputs changes, not their dates, because the checkout
 # is laid anew while the build folder stays. A stage's hash takes in the hash of the stage before.
-section = $(shell awk '/^# [a-z ]+$$/{name=substr($$0,3)} index(" $(1) ", " " name " ")' $(FLOW_SETTINGS))
+section = $(shell awk '/^# [a-z ]+$$/{name=substr($$0,3)} index(" $(1) ", " " name " ")' $(SETTINGS_FILES))
 content = $(shell { echo '$(2)'; cat $(1); echo '$(call section,$(3))'; } | sha1sum | cut -c1-40)
 
 YOSYS_VERSION := $(shell $(YOSYS) -V)
@@ -108,7 +112,7 @@ $(BUILD)/6_final.gds: $(BUILD)/stamps/final $(BUILD)/6_4_route.odb
 CLOCK_STAGE ?= 6_final
 clock-report:
 	@$(FLOW_ENV) CLOCK_STAGE=$(CLOCK_STAGE) $(if $(INSERTION_LIMIT),INSERTION_LIMIT=$(INSERTION_LIMIT)) \
-		$(if $(SKEW_LIMIT),SKEW_LIMIT=$(SKEW_LIMIT)) taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit flow/clock_report.tcl
+		$(if $(SKEW_LIMIT),SKEW_LIMIT=$(SKEW_LIMIT)) $(if $(MACRO_LEAD),MACRO_LEAD="$(MACRO_LEAD)") taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit flow/clock_report.tcl
 
 # share of hold cells in the cell area of a saved stage
 hold-share:

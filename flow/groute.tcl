@@ -24,9 +24,9 @@ report_timing_summary 6_3_routed
 set round 0
 while {$round == 0 || ($round < 2 && ([worst_slack max slow] < 0 || [worst_slack min slow] < 0 || [worst_slack min fast] < 0))} {
     incr round
-    repair_design -slew_margin $route_slew_margin
+    with_test_ports_free { repair_design -slew_margin $route_slew_margin }
     repair_timing -setup -setup_margin 0.0
-    repair_design -slew_margin $route_slew_margin
+    with_test_ports_free { repair_design -slew_margin $route_slew_margin }
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
     in_shift_mode { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent }
     global_route -start_incremental

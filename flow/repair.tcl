@@ -17,11 +17,11 @@ proc cell_area {inst} {
 }
 
 # slew and load after the tree, then setup
-repair_design
+with_test_ports_free { repair_design }
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 
 # Removing buffers for setup can leave a net over the fanout limit.
-repair_design
+with_test_ports_free { repair_design }
 detailed_placement
 estimate_parasitics -placement
 report_timing_summary 6_2_setup

@@ -74,6 +74,7 @@ set place_density 0.55
 set timing_driven 1
 set repair_timing_at_place 1
 set setup_margin 0.0
+set test_enable_slew 0.5
 
 # scan
 set scan_exceptions {}

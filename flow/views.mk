@@ -1,15 +1,14 @@
 # hand-off views and their checks
 
 REVISION ?= base flight
-VIEWS_DIR ?= build/views
-VIEWS_WORK ?= build/views-work
+VIEWS_DIR ?= build/views/$(CONFIG)
+VIEWS_WORK ?= build/views-work/$(CONFIG)
 VIEWS_THREADS ?= 3
 VIEWS_CPUS ?= 0-2
-VIEWS_BUILD_base ?= build/aisd
-VIEWS_BUILD_flight ?= build/aisd_flight
-VIEWS_SDC_base ?= constraints/aisd
-VIEWS_SDC_flight ?= constraints/aisd_flight
-FLOW_SETTINGS ?= flow/settings.tcl
+VIEWS_BUILD_base ?= $(BUILD)
+VIEWS_BUILD_flight ?= $(FLIGHT)
+VIEWS_SDC_base ?= constraints/$(CONFIG)
+VIEWS_SDC_flight ?= constraints/$(CONFIG)_flight
 OPENROAD ?= openroad
 STA ?= sta
 

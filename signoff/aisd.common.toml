@@ -1,6 +1,5 @@
-# Parts of the sign-off configuration that the base and the flight revision share: the design,
-# its macros, the unread inputs and the clock-domain crossings. Each revision's file includes it.
-design = "design.json"
+# Parts of the sign-off configuration that every grade and revision shares: the macros, the unread
+# inputs and the clock-domain crossings. Each configuration names the design file of its grade.
 patience = 3
 
 [[macro]]

@@ -1,5 +1,6 @@
 # Base revision (engineering model): the flow's routed database, timed with the base constraints.
 include = ["signoff/aisd.limits.toml", "signoff/aisd.common.toml"]
+design = "design.json"
 
 [vars]
 build = "build/aisd"

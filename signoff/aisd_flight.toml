@@ -1,6 +1,7 @@
 # Flight revision: a timing ECO on the base's routed database, with hold uncertainty 0.06 ns and a
 # max transition of 0.8 ns, which its own constraints carry (the limits below are the base's).
 include = ["signoff/aisd.limits.toml", "signoff/aisd.common.toml"]
+design = "design.json"
 
 [vars]
 base = "build/aisd"

@@ -1,0 +1,58 @@
+# 150 MHz grade, flight revision: a timing ECO on the grade base's routed database, with hold
+# uncertainty 0.06 ns and a max transition of 0.8 ns, which its own constraints carry (the limits
+# below are the base's).
+include = ["signoff/aisd_150.limits.toml", "signoff/aisd.common.toml"]
+design = "design_150.json"
+
+[vars]
+base = "build/aisd_150"
+build = "build/aisd_150_flight"
+
+# The base's final netlist is the reference, so that equiv proves the ECO equal to it.
+[files]
+synth = "$base/6_final.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aisd_150_flight.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aisd_150_flight.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "scan chains are stitched in the base's back end, so the reference netlist has them and equiv compares them too; the RTL drives scan_out low and reads no scan_in"
+
+[frozen]
+start = "$base/6_final.odb"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the flight revision changes timing only: cells are sized, and hold and slew buffers added, on the base's logic, ports, pins, outline and clock tree"
+
+# The flight budget: at most 4% of the base's 47,870 placed cells (route-6) added or resized,
+# and at most 2% moved.
+[[goal]]
+figure = "cells_added"
+max = 1914
+
+[[goal]]
+figure = "cells_resized"
+max = 1914
+
+[[goal]]
+figure = "cells_moved"
+max = 957
+
+[[goal]]
+figure = "cells_changed"
+value = "cells_added + cells_resized"
+max = 1914
+
+# Workload power of the 150 MHz grade: the 134.4 MHz grade's 60.0 mW at the same energy per cycle.
+[[goal]]
+figure = "power_mw"
+max = 67.0
