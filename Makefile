@@ -4,11 +4,9 @@ CONFIG ?= aisd
 BUILD ?= build/$(CONFIG)
 THREADS ?= 8
 PYTHON ?= python3
-SIGNOFF_THREADS ?= 7
-BASE_SIGNOFF_CPUS ?= 0-6
-FLIGHT_SIGNOFF_CPUS ?= 7-13
+SIGNOFF_THREADS ?= 4
 
-.PHONY: all picture cases cases-check bench ci ci-signoff ci-early signoff own-checks own-checks-flight clean
+.PHONY: all picture cases cases-check bench ci ci-signoff ci-early grades signoff own-checks own-checks-flight clean
 
 all: place
 
@@ -45,13 +43,20 @@ ci-early: place
 
 ci: cases-check ci-signoff place check-floorplan ci-early
 
-# every sign-off check on both revisions built from scratch, then the project's own checks on
-# both; signoff's verdicts and the own checks' results are all printed, and any failure fails
-# the target
+# both grades, each in its base and flight revision, built from scratch side by side, every
+# sign-off check on the four configurations, then the project's own checks on each; signoff's
+# verdicts and the own checks' results are all printed, and any failure fails the target
 OWN_CHECKS = check-floorplan clock-report hold-share scan-shift xreset
 FLIGHT_CHECKS = check-frozen clock-report hold-share scan-shift
+GRADES = aisd aisd_150
+SIGNOFF_CONFIGS = aisd aisd_flight aisd_150 aisd_150_flight
+GRADE_CPUS_aisd = 0-7
+GRADE_CPUS_aisd_150 = 7-14
+SIGNOFF_CPUS_aisd = 0-3
+SIGNOFF_CPUS_aisd_flight = 4-7
+SIGNOFF_CPUS_aisd_150 = 8-11
+SIGNOFF_CPUS_aisd_150_flight = 11-14
 SIGNOFF_FLAGS ?=
-FLIGHT_SIGNOFF_FLAGS ?=
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -66,17 +71,28 @@ own-checks-flight:
 	    FLOW_SDC=$(FLIGHT_FUNC_SDC) CHAINS=$(BUILD)/reports/scan_chains.txt || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "flight own checks failed:$$failed"; exit 1; fi; echo "flight own checks passed"
 
-signoff: gds flight
-	@mkdir -p build/signoff
-	@status=0; \
-	taskset -c $(BASE_SIGNOFF_CPUS) signoff run signoff/aisd.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
-	  --out build/signoff/aisd > build/signoff/aisd.log 2>&1 & base=$$!; \
-	taskset -c $(FLIGHT_SIGNOFF_CPUS) signoff run signoff/aisd_flight.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(FLIGHT_SIGNOFF_FLAGS) \
-	  --out build/signoff/aisd_flight > build/signoff/aisd_flight.log 2>&1 & flight=$$!; \
-	wait $$base || status=1; wait $$flight || status=1; \
-	tail -n 2 build/signoff/aisd.log build/signoff/aisd_flight.log; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-flight BASE_BUILD=$(BUILD) || status=1; exit $$status
+grades:
+	@mkdir -p build/logs
+	@status=0; pids=""; \
+	$(foreach grade,$(GRADES),echo "building $(grade), log in build/logs/$(grade).log"; \
+	  $(MAKE) --no-print-directory gds flight CONFIG=$(grade) FLOW_CPUS=$(GRADE_CPUS_$(grade)) \
+	    > build/logs/$(grade).log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(foreach grade,$(GRADES),tail -n 3 build/logs/$(grade).log;) exit $$status
+
+signoff: grades
+	@status=0; pids=""; \
+	$(foreach config,$(SIGNOFF_CONFIGS),taskset -c $(SIGNOFF_CPUS_$(config)) signoff run signoff/$(config).toml \
+	  -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(config) > build/logs/signoff.$(config).log 2>&1 & \
+	  pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(foreach config,$(SIGNOFF_CONFIGS),echo "$(config): $$(tail -n 1 build/logs/signoff.$(config).log)";) \
+	$(foreach grade,$(GRADES),echo "== own checks of $(grade)"; \
+	  $(MAKE) --no-print-directory own-checks CONFIG=$(grade) || status=1; \
+	  $(MAKE) --no-print-directory own-checks-flight CONFIG=$(grade) || status=1; \
+	  $(MAKE) --no-print-directory check-clock-wires CONFIG=$(grade) || status=1; \
+	  $(MAKE) --no-print-directory views REVISION=base CONFIG=$(grade) VIEWS_CPUS=0-14 VIEWS_THREADS=8 || status=1;) \
+	echo "== check-abstract"; $(MAKE) --no-print-directory check-abstract || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD) $(FLIGHT) build/signoff

@@ -12,8 +12,10 @@ count_violations ${stage}_before
 # Once routed, a clean database is left as it is, because every routing pass also disturbs
 # wires next to the changed cells, the clock trunks among them.
 set routed [expr {$::env(ECO_PARASITICS) eq "extracted"}]
-if {$routed && [worst_slack min slow] >= 0 && [worst_slack min fast] >= 0 && ![dict size [electrical_violators]]} {
-    puts "$stage: hold met and no slew or capacitance violation, nothing to repair"
+set shift [string match *.shift.sdc $::env(SDC_FILE)]
+if {$routed && [worst_slack min slow] >= 0 && [worst_slack min fast] >= 0 && [worst_slack max slow] >= $eco_setup_margin
+        && ![dict size [electrical_violators]]} {
+    puts "$stage: hold and setup met and no slew or capacitance violation, nothing to repair"
     report_changes $stage $base
     save_stage $stage
     exit
@@ -34,6 +36,15 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_
 place_hold_cells $existing
 legalize_changed $base
 read_eco_parasitics
+
+# Hold and slew cells can land on paths near the setup limit, which cells are sized up to win back.
+# Sizing keeps every wire, so the step stays inside the change budget.
+if {!$shift && [worst_slack max slow] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
+        -skip_buffer_removal
+    legalize_changed $base
+    read_eco_parasitics
+}
 count_violations $stage
 report_changes $stage $base
 save_stage $stage

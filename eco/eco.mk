@@ -109,12 +109,22 @@ check-clock-wires:
 	@mkdir -p $(FLIGHT)/logs $(FLIGHT)/reports
 	$(call clock_wires,$(CLOCK_WIRES_DB),check)
 
-# fast-corner hold of the flight by the flow's extraction against sign-off's, endpoint by endpoint
+# slack of every endpoint by the flow's timing against sign-off's, by default the flight's fast-corner
+# hold; GAP_BUILD=$(BUILD) with GAP_SETTINGS=$(FLOW_SETTINGS) and the base's table compares the base
 HOLD_GAP_MODE ?= func
-HOLD_GAP_SIGNOFF ?= build/signoff/$(CONFIG)_flight/timing/$(HOLD_GAP_MODE)/fast_1p32V_m40C/sta.tsv
+GAP_SIDE ?= min
+GAP_CORNER ?= fast
+GAP_BUILD ?= $(FLIGHT)
+GAP_SETTINGS ?= eco/settings.tcl
+GAP_SDC ?= constraints/$(CONFIG)_flight.$(HOLD_GAP_MODE).sdc
+GAP_SIGNOFF_CORNER = $(if $(filter fast,$(GAP_CORNER)),fast_1p32V_m40C,slow_1p08V_125C)
+HOLD_GAP_SIGNOFF ?= build/signoff/$(CONFIG)_flight/timing/$(HOLD_GAP_MODE)/$(GAP_SIGNOFF_CORNER)/sta.tsv
 
 .PHONY: hold-gap
 hold-gap:
-	@mkdir -p $(FLIGHT)/logs
-	@$(ECO_ENV) SDC_FILE=constraints/$(CONFIG)_flight.$(HOLD_GAP_MODE).sdc HOLD_GAP_SIGNOFF=$(HOLD_GAP_SIGNOFF) $(RUN_ECO) scripts/hold_gap.tcl > $(FLIGHT)/logs/hold_gap.$(HOLD_GAP_MODE).log 2>&1 || { tail -5 $(FLIGHT)/logs/hold_gap.$(HOLD_GAP_MODE).log; exit 1; }
-	@sed -n '/^endpoints/,$$p' $(FLIGHT)/logs/hold_gap.$(HOLD_GAP_MODE).log
+	@mkdir -p $(GAP_BUILD)/logs
+	@BUILD=$(GAP_BUILD) BASE=$(BASE_BUILD) FLOW_DIR=flow FLOW_SETTINGS=$(GAP_SETTINGS) GRADE_SETTINGS=$(FLOW_SETTINGS) \
+	  FLOW_THREADS=$(FLOW_THREADS) SDC_FILE=$(GAP_SDC) GAP_SIDE=$(GAP_SIDE) GAP_CORNER=$(GAP_CORNER) \
+	  HOLD_GAP_SIGNOFF=$(HOLD_GAP_SIGNOFF) $(RUN_ECO) scripts/hold_gap.tcl > $(GAP_BUILD)/logs/gap.$(HOLD_GAP_MODE).$(GAP_SIDE).log 2>&1 \
+	  || { tail -5 $(GAP_BUILD)/logs/gap.$(HOLD_GAP_MODE).$(GAP_SIDE).log; exit 1; }
+	@sed -n '/^endpoints/,$$p' $(GAP_BUILD)/logs/gap.$(HOLD_GAP_MODE).$(GAP_SIDE).log

@@ -7,6 +7,7 @@ set eco_cap_margin 10
 # endpoint of the 1.0 flight (hold-gap-1), so the margin is that gap rounded up.
 set eco_hold_margin 0.005
 set eco_hold_buffer_percent 2
+set eco_setup_margin 0.02
 set eco_change_percent 4.0
 set eco_move_percent 2.0
 set eco_corners {

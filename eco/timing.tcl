@@ -31,7 +31,7 @@ foreach corner [dict keys $corners] {
     puts $handle $text
 }
 sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
+with_test_ports_free { report_check_types -max_slew -max_capacitance -violators }
 set electrical [sta::redirect_string_end]
 set over [regexp -all -line {\(VIOLATED\)} $electrical]
 puts $handle "$mode: $over slew or capacitance pins over at any corner"

@@ -10,11 +10,11 @@ proc flow_error {message} {
 }
 
 proc read_views {} {
-    global corners kit_dir macro_masters
+    global corners kit_dir cell_lib_dir macro_masters
     define_corners {*}[dict keys $corners]
     dict for {corner names} $corners {
         lassign $names cell_lib macro_suffix
-        read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/$cell_lib.lib
+        read_liberty -corner $corner $cell_lib_dir/$cell_lib.lib
         foreach master $macro_masters {
             read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${master}_$macro_suffix.lib
         }

@@ -121,3 +121,21 @@ hold-share:
 
 check-floorplan: $(BUILD)/5_dpl.odb
 	@$(FLOW_ENV) FLOW_SETTINGS=$(CHECK_SETTINGS) taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit flow/check_targets.tcl
+
+# setup slack by class (recursion, soft output, SRAM reads and writes, port groups, the rest) of a
+# routed database on a sign-off run's extraction at the slow corner, with any grade's constraints
+CLASS_ODB ?= $(BUILD)/6_final.odb
+CLASS_SIGNOFF ?= build/signoff/$(CONFIG)
+CLASS_SDC ?= $(FLOW_SDC)
+CLASS_OUT ?= $(BUILD)/reports/timing_classes.txt
+CLASS_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach size,256x32 256x48 256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+
+.PHONY: timing-classes
+timing-classes:
+	@mkdir -p $(dir $(CLASS_OUT))
+	@CLASS_ODB=$(CLASS_ODB) CLASS_SPEF=$(CLASS_SIGNOFF)/parasitics/slow_1p08V_125C.spef CLASS_SDC=$(CLASS_SDC) \
+	  CLASS_LIBERTY="$(CLASS_LIBERTY)" CLASS_OUT=$(CLASS_OUT) CLASS_THREADS=$(FLOW_THREADS) \
+	  taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit scripts/timing_classes.tcl > $(basename $(CLASS_OUT)).log 2>&1 \
+	  || { tail -5 $(basename $(CLASS_OUT)).log; exit 1; }
+	@cat $(CLASS_OUT)

@@ -27,10 +27,12 @@ estimate_parasitics -placement
 report_timing_summary 6_2_setup
 
 # Cells on paths with slack are sized down, keeping the setup margin that the flight change needs.
-repair_timing -recover_power 100 -setup_margin $recover_setup_margin
-detailed_placement
-estimate_parasitics -placement
-report_timing_summary 6_2_recover
+if {$recover_power_percent > 0} {
+    repair_timing -recover_power $recover_power_percent -setup_margin $recover_setup_margin
+    detailed_placement
+    estimate_parasitics -placement
+    report_timing_summary 6_2_recover
+}
 
 # hold at both corners
 set existing {}

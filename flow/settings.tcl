@@ -3,6 +3,9 @@ set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The timing views of the cells are the copies of the flow platform, which sign-off reads. Those of
+# the kit give pin capacitance as a range, and the flow read setup and hold worse than sign-off.
+set cell_lib_dir $platform_dir/lib
 set macro_masters {
     RM_IHPSG13_1P_256x32_c2_bm_bist
     RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -104,6 +107,7 @@ set macro_clock_lead {0.4 0.6}
 
 # timing repair
 set repair_setup_margin 0.1
+set recover_power_percent 100
 set recover_setup_margin 0.3
 set hold_margin 0.05
 set reset_removal_margin 0.04

@@ -4,7 +4,7 @@ set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
 
-set slow_lib $kit_dir/sg13g2_stdcell/lib/[lindex [dict get $corners slow] 0].lib
+set slow_lib $cell_lib_dir/[lindex [dict get $corners slow] 0].lib
 set macro_libs {}
 foreach master $macro_masters {
     lappend macro_libs $kit_dir/sg13g2_sram/lib/${master}_[lindex [dict get $corners slow] 1].lib
@@ -20,6 +20,10 @@ foreach lib $macro_libs { read_liberty -lib -ignore_miss_dir -setattr blackbox $
 foreach file $::env(RTL_FILES) { read_verilog -defer -sv $file }
 chparam -set NUM_ENGINES $::env(NUM_ENGINES) $design_name
 hierarchy -check -top $design_name
+
+# msg_tready selects between the packer's two prepared next states, which are kept as nets so that
+# the port passes a single mux on its way to every register it loads
+setattr -set keep 1 *aisd_packer*/w:go_* *aisd_packer*/w:stop_*
 
 # generic synthesis, hierarchy kept
 synth -top $design_name -run :fine

@@ -206,7 +206,7 @@ proc check_ties {tied_pins} {
 
 # the library's fanout limit bounds the setting
 dict for {corner names} $corners {
-    set path $kit_dir/sg13g2_stdcell/lib/[lindex $names 0].lib
+    set path $cell_lib_dir/[lindex $names 0].lib
     set handle [open $path]
     set liberty [read $handle]
     close $handle

@@ -13,10 +13,10 @@ set view_cap_scale [dict merge $corner_cap_scale {typ 1.0}]
 set view_order {slow typ fast}
 
 proc corner_libraries {corner} {
-    global view_corners kit_dir macro_masters
+    global view_corners kit_dir cell_lib_dir macro_masters
     if {![dict exists $view_corners $corner]} { flow_error "no corner $corner" }
     lassign [dict get $view_corners $corner] cell_lib macro_suffix
-    set files [list $kit_dir/sg13g2_stdcell/lib/$cell_lib.lib]
+    set files [list $cell_lib_dir/$cell_lib.lib]
     foreach master $macro_masters { lappend files $kit_dir/sg13g2_sram/lib/${master}_$macro_suffix.lib }
     return $files
 }

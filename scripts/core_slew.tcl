@@ -5,7 +5,7 @@ proc fail {message} {
 }
 
 # inputs
-foreach name {CORE_SLEW_ODB CORE_SLEW_SPEF CORE_SLEW_SDC CORE_SLEW_OUT PDK_ROOT} {
+foreach name {CORE_SLEW_ODB CORE_SLEW_SPEF CORE_SLEW_SDC CORE_SLEW_OUT PDK_ROOT FLOW_HOME} {
     if {![info exists ::env($name)]} { fail "$name is not set" }
 }
 set odb_file $::env(CORE_SLEW_ODB)
@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 }
 if {![dict size $macros]} { fail "no macros in $odb_file" }
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib]
 foreach master [lsort -unique [dict values $macros]] {
     lappend libraries $kit_dir/sg13g2_sram/lib/${master}_[dict get $macro_corners $corner].lib
 }
