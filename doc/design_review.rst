@@ -217,3 +217,86 @@ specification, the model and the bench as they stood.
        spread bound derived again (candidates within 768 of 1,024); the demod macros hold four
        11-bit metrics and half the a-priori value each.
      - Model assertions of the new bounds; every case regenerated; ``model/stats.py``.
+
+Review of the 150 MHz grade
+---------------------------
+
+The plan's section on the 150 MHz grade was read against the requirements and the records of
+releases 1.0 and 1.1 (findings G1 to G5). Three findings on release 1.1 (F1 to F3) are fixed on
+both grades in release 1.2. The runs named are in runs/runs.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The setup shortfall at 6.667 ns was counted as 0.08 ns, and the flow, which read 0.22 ns
+       worse than sign-off, would see up to 0.45 ns and repair too much.
+     - serious
+     - The 1.1 base was timed at 6.667 ns on sign-off's extraction and its endpoints sorted by
+       class (specification, section Timing). Four endpoints miss, none of them in the soft
+       output or the recursions, so the RTL stays. The flow reads sign-off's Liberty (F1).
+     - ``t11`` and the class table in runs/grade-150.rst; the grade's sign-off ``base150``.
+   * - G2
+     - ``msg_tready`` (3.7 ns in) passed up to nine gates to the packer's bookkeeping registers,
+       about +0.11 ns at 6.667 ns before derating.
+     - serious
+     - A budget row for every port group; synthesis keeps the packer's prepared next states, so
+       the port passes one mux level to each register it loads. Its timing report shows that no
+       registered copy is needed.
+     - Port slack by group in ``base150`` and ``flight150`` (runs/grade-150.rst).
+   * - G3
+     - The ECO repairs slew and hold only, and its check fails on negative setup, so a base closed
+       near zero leaves the flight no room.
+     - serious
+     - The base keeps the route repair's setup margin of 0.1 ns, which is larger than the delay
+       of a slew buffer, and the test enable trees are repaired to 0.5 ns. The ECO gains a step
+       that sizes cells up for setup after hold repair, inside its 4%.
+     - ``flight150`` with its change counts; the step seen to act in ``ecotest``.
+   * - G4
+     - 58.11 mW scales to 64.9 mW at 150 MHz, 2.1 mW under the 67.0 mW goal.
+     - moderate
+     - The grade keeps 1.1's clock tree and bank gates; power is reported by part after each
+       closure run.
+     - Sign-off's power and ``scripts/power_breakdown.py`` on ``base150`` and ``flight150``.
+   * - G5
+     - The flow derived the outline from the synthesized area, so any growth would move the die up
+       a row and over the goal.
+     - moderate
+     - The grade's die and core are set to 1.1's in ``flow/settings_150.tcl``. ``make
+       check-abstract`` compares the grade's LEF abstract with the 134.4 MHz grade's and was seen
+       to fail on a moved pin.
+     - ``make check-floorplan`` and ``make check-abstract`` in the release run.
+   * - F1
+     - The flow and the hand-off views read setup 0.22 ns and hold 22 to 33 ps worse than
+       sign-off on the same layout.
+     - serious
+     - The cause is the cells' Liberty revision: the kit's gives pin capacitance as a range, the
+       flow platform's copy, which sign-off reads, gives one value. The flow, the ECO and the
+       views read the platform's. On the 1.1 base the worst setup and hold then agree exactly,
+       and only port paths differ, by up to 52.6 ps, through the reference register that each
+       picks.
+     - ``gap-1`` in runs/grade-150.rst.
+   * - F2
+     - The worst core-net transition was 1.165 of 1.2 ns on the base and 0.787 of 0.8 ns on the
+       flight, at a clock gate's test enable on ``scan_en``.
+     - moderate
+     - Case analysis hid the ``scan_en`` and ``test_mode`` trees from every repair after
+       placement. They are now released for each repair and slew count, and repaired at
+       placement to a transition of their own (0.5 ns).
+     - ``make core-slew`` on the release run's four configurations.
+   * - F3
+     - One macro led the registers by 0.605 ns against the planned 0.4 to 0.6 ns, and the clock
+       report only noted it.
+     - moderate
+     - Read with sign-off's Liberty (F1), the same tree leads by 0.471 to 0.594 ns, inside the
+       plan's range; the 0.605 ns came from the kit's Liberty. The range was also derived again
+       from the read and write budgets at 6.667 ns (0.374 to 0.640 ns on the 1.1 base), which
+       contains 0.4 to 0.6 ns. The clock report now fails outside the plan's range, and was seen
+       to fail on the 1.1 base with ``MACRO_LEAD="0.5 0.6"``.
+     - ``make clock-report`` on each revision in the release run.

@@ -258,7 +258,7 @@ all nine chains on the route-6 netlist and passes.
 Views
 -----
 
-``make views REVISION=base`` builds the views of a revision into ``build/views/base/`` from its
+``make views REVISION=base`` builds the views of a revision into ``build/views/aisd/base/`` from its
 routed database, and ``make check-views REVISION=base`` checks them. Every view comes from the
 same database, and each timing view is written at one corner.
 
@@ -374,7 +374,7 @@ The flight revision raises the hold uncertainty from 0.04 ns to 0.06 ns and lowe
 transition on core nets from 1.2 ns to 0.8 ns. It is closed by a timing ECO on the routed base
 database, which resizes and adds cells but keeps the logic, floorplan, macros, pins, power grid
 and clock tree topology. Its views are built by the same recipe (``make views REVISION=flight``)
-from ``build/aisd_flight`` into ``build/views/flight/``, and checked by ``make check-views
+from ``build/aisd_flight`` into ``build/views/aisd/flight/``, and checked by ``make check-views
 REVISION=flight``. The figures in this note are of the base revision.
 
 The flight revision adds 22 cells, resizes 6 and moves 4 of the base's 47,885 instances, which
@@ -395,3 +395,32 @@ digit (``5_hold_slew_115887``), which ``write_verilog`` writes without the escap
 needs, so its netlists did not read; the ECO now prefixes these names with ``flight_``.
 
 Each revision's timing is tabled in the AISD revisions note.
+
+Speed grades
+------------
+
+The block comes in two speed grades, 134.4 MHz (``clk`` at 7.440 ns) and 150 MHz (6.667 ns), each
+in a base and a flight revision. Both grades have the same RTL, function, ports and register map,
+and the same die, pins, supply straps and obstructions, so they share one LEF abstract and one
+place in the chip's floorplan. ``make check-abstract`` compares the two grades' abstracts item by
+item (outline, every pin's layer and rectangle, pin order along each edge, supply straps,
+obstructions) and fails on any difference.
+
+What differs is timing. The chip takes a grade's Liberty models, netlist, SPEF and constraints
+together, from the views of that grade, and times its own paths to the block with them:
+
+=========  ==============================  =============================  ==================================
+Grade      Databases (base, flight)        Constraints                    Views (``make views CONFIG=...``)
+=========  ==============================  =============================  ==================================
+134.4 MHz  ``build/aisd``,                 ``constraints/aisd*.sdc``      ``build/views/aisd/``
+           ``build/aisd_flight``
+150 MHz    ``build/aisd_150``,             ``constraints/aisd_150*.sdc``  ``build/views/aisd_150/``
+           ``build/aisd_150_flight``
+=========  ==============================  =============================  ==================================
+
+The port budgets are absolute and the same in both grades: samples in 3.3 ns, messages out
+3.7 ns and APB 8 ns from the clock at the block's pin. At 150 MHz the block keeps 3.37 ns after
+the sample input and 2.97 ns before the message output, so the neighbours see the timing they see
+at 134.4 MHz. The block's clock insertion and the macros' clock lead differ slightly between the
+grades' layouts, and each grade's Liberty carries its own.
+

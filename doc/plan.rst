@@ -719,6 +719,57 @@ Every port with a budget has a register at the boundary: inputs are captured and
 a flip-flop with no logic after it. Port budgets count from the mean clock arrival at the
 registers.
 
+The flow times with the cells' Liberty files of the flow platform, which sign-off reads. With the
+kit's own revision, which gives each pin's capacitance as a range, the flow read the 1.1 base's
+setup 0.224 ns and its fast-corner hold 23 ps worse than sign-off (runs/grade-150.rst).
+
+150 MHz grade
+~~~~~~~~~~~~~
+
+The 150 MHz grade runs ``clk`` at 6.667 ns with the same RTL, uncertainty, derates and absolute
+port budgets, so every class of path loses 0.773 ns against 134.4 MHz. The budgets below are the
+time that a class has at 6.667 ns, after 0.22 ns of setup uncertainty, and the slack that the
+1.1 base's layout would have at that period (sign-off's extraction, slow corner, run ``t11`` in
+runs/grade-150.rst).
+
+=======================  ===============================================  ==============
+Class                    Budget at 6.667 ns                               1.1 base
+=======================  ===============================================  ==============
+recursion                6.447 ns register to register                    +0.860 ns
+soft output              6.447 ns register to register                    +0.313 ns
+SRAM reads               6.447 ns plus the macro's clock lead, from the   +0.138 ns
+                         macro's clock (5.6 to 5.9 ns derated)
+SRAM writes              6.447 ns less the macro's clock lead             +0.169 ns
+clock gate enables       6.447 ns less the gate's clock lead over its     -0.227 ns
+                         registers and the gate's setup
+other register paths     6.447 ns register to register                    -0.163 ns
+``smp_*`` in             3.147 ns from the pin to the capture register    +0.690 ns
+``smp_ready`` out        3.147 ns from the clock to the pin               +1.248 ns
+``msg_tready`` in        2.747 ns from the pin to the output and skid     -0.063 ns
+                         registers
+message outputs          2.747 ns from the clock to the pin               +1.589 ns
+APB in and out           11.78 ns at ``pclk``                             +4.974 ns
+test and reset ports     3.113 ns (half the period less the uncertainty)  +0.531 ns
+=======================  ===============================================  ==============
+
+Four endpoints of the 1.1 base miss at 6.667 ns: a bank clock gate's enable in the sequencer
+(-0.227 ns), two packer read-control registers (-0.163 and -0.057 ns) and ``msg_tready`` to
+``wanted`` (-0.063 ns). No recursion, soft-output or SRAM path misses, so the grade keeps the RTL.
+``msg_tready`` passed nine gates to ``wanted``, because synthesis had merged the output buffer's
+select into the next-state logic. Synthesis now keeps the two prepared next states as nets, so
+the port reaches every register that it loads through a single mux level and its fanout buffers.
+The other misses are closed by the flow's repair at the new period.
+
+The lead of the macros' clock is bounded by the same paths. At 6.667 ns the worst read (demod B
+of engine 2, lead 0.512 ns, slack +0.138 ns) needs a lead of at least 0.374 ns, and the worst
+write (the sample macro of engine 1, lead 0.471 ns, slack +0.169 ns) allows at most 0.640 ns. The
+planned 0.4 to 0.6 ns lies inside both, and ``make clock-report`` fails outside it.
+
+The grade keeps the die, the core and the pins of 134.4 MHz (3,045,980 um2), set in
+``flow/settings_150.tcl`` rather than derived from the synthesized area, and the clock tree and
+bank gates of release 1.1. Cells are not sized down after the tree at 150 MHz, since at 134.4 MHz
+that saved under 0.1 mW.
+
 Size and number of engines
 --------------------------
 

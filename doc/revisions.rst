@@ -26,6 +26,20 @@ a clock tree sized from its load, cells sized down where setup keeps 0.3 ns, and
 cells (AISD decoder specification, sections Clock gating, Tie cells and Floorplan). The flight
 revision of 1.1 is a new ECO on the 1.1 base.
 
+Release 1.2 adds a 150 MHz grade (``clk`` at 6.667 ns) with the same RTL, function, outline and
+pins, delivered as a base and a flight revision made by the same ECO (AISD integration notes,
+section Speed grades). Its constraints are ``constraints/aisd_150*.sdc`` and its sign-off
+configurations ``signoff/aisd_150.toml`` and ``signoff/aisd_150_flight.toml``. Release 1.2 also
+builds the 134.4 MHz grade again, since the flow now reads the cells' Liberty that sign-off reads,
+repairs the test enable trees after placement and keeps ``msg_tready`` to one mux level.
+
+The base keeps 0.1 ns of setup at the slow corner after the route repair on its own extraction,
+which is now sign-off's, for the flight change. The flight ECO's slew buffers are the only cells
+that it can add on a setup path, and the slowest of them delays its net by @SLEWBUF@
+(runs/grade-150.rst). The ECO also sizes cells up when the slow corner's setup
+falls below 0.02 ns after hold repair, the agreement between its timing and sign-off's, so that
+the flight keeps zero negative slack without new wires.
+
 The tables are generated from the sign-off reports named in them and the flow's hold report by
 ``scripts/revision_tables.py``, with the core-net transitions of ``make core-slew``. Setup is
 the worst of setup, output setup and recovery, and hold the worst of hold, output hold and

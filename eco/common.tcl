@@ -116,16 +116,21 @@ proc legalize_changed {base} {
     detailed_placement
 
     # The clock nets keep the base's wires, so a free cell with a signal pin under a clock wire on
-    # Metal2 could not be reached. Its place is blocked and it is legalized again.
+    # Metal2 could not be reached. Its place is blocked and it is legalized again. The blockage
+    # reaches 2.4 um (five Metal2 tracks) beyond the cell on each side, because the placer otherwise
+    # moves it one site along the same wire.
     set blockages {}
     set metal2 [clock_metal2]
+    set reach [expr {round(2.4 * [$block getDbUnitsPerMicron])}]
     for {set round 1} {$round <= 8} {incr round} {
         set covered [lmap inst $free {expr {[pin_under_clock $inst $metal2] ? $inst : [continue]}}]
         if {![llength $covered]} break
         puts "legalize: [llength $covered] cells with a pin under a clock wire, round $round"
         foreach inst $covered {
             set box [$inst getBBox]
-            lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set core [$block getCoreArea]
+            lappend blockages [odb::dbBlockage_create $block [expr {max([$core xMin], [$box xMin] - $reach)}] [$box yMin] \
+                [expr {min([$core xMax], [$box xMax] + $reach)}] [$box yMax]]
         }
         detailed_placement
     }

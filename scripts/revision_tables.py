@@ -2,9 +2,9 @@
 """Tables of the revision note from sign-off reports and the flow's reports.
 
 usage: scripts/revision_tables.py --out doc/revision_tables.rst \
-           --revision base:signoff-3:COMMIT:build/signoff/aisd:build/aisd \
-           --revision flight:signoff-4:COMMIT:build/signoff/aisd_flight:build/aisd_flight \
-           --core-slew base:build/slew/base --core-slew flight:build/slew/flight
+           --revision "134.4 MHz base:base12:COMMIT:build/signoff/aisd:build/aisd" \
+           --revision "134.4 MHz flight:flight12:COMMIT:build/signoff/aisd_flight:build/aisd_flight" \
+           --core-slew "134.4 MHz base:build/slew/aisd" --core-slew "134.4 MHz flight:build/slew/aisd_flight"
 """
 import argparse
 import csv
@@ -137,7 +137,8 @@ def revision(spec, slew_dirs):
     count, area, share = hold_share(build)
     worst_core = min((core[(mode, corner)] for mode in MODES for corner in CORNERS),
                      key=lambda line: line["core_limit"] - line["core_slew"])
-    lines = [f"{label.capitalize()} revision", "-" * (len(label) + 9), "",
+    heading = f"{label[:1].upper()}{label[1:]} revision"
+    lines = [heading, "-" * len(heading), "",
              f"Sign-off run ``{run}`` at commit {commit}, verdict {report.get('verdict')}. Hold cells: {count}, "
              f"{area:,} um2, {share:.2f}% of the cell area.", "",
              f"The worst transition on a core net is {worst_core['core_slew']:.3f} ns against the constraint of "

@@ -64,6 +64,7 @@ proc path_class {start end start_cell end_cell} {
     if {[llength [get_ports -quiet $end]]} { return [port_class $end] }
     if {[string match RM_IHPSG13_* $start_cell]} { return "SRAM reads" }
     if {[string match RM_IHPSG13_* $end_cell]} { return "SRAM writes" }
+    if {[string match */GATE $end]} { return "clock gate enables" }
     set start_bus [bus_of $start]
     set end_bus [bus_of $end]
     if {[regexp {/u_(demod|frame)[^/]*/(metric|staging)$} $end_bus] && $start_bus eq $end_bus} {
@@ -80,8 +81,8 @@ proc cell_of {pin} {
     return [get_property [get_cells -of_objects [get_pins $pin]] ref_name]
 }
 
-set classes {"recursion" "soft output" "SRAM reads" "SRAM writes" "smp_* in" "smp_ready out" "msg_tready in"
-    "message outputs" "APB" "test and reset ports" "rest"}
+set classes {"recursion" "soft output" "SRAM reads" "SRAM writes" "clock gate enables" "smp_* in" "smp_ready out"
+    "msg_tready in" "message outputs" "APB" "test and reset ports" "rest"}
 foreach class $classes {
     dict set count $class 0
     dict set failing $class 0

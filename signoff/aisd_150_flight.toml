@@ -33,24 +33,24 @@ start = "$base/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the flight revision changes timing only: cells are sized, and hold and slew buffers added, on the base's logic, ports, pins, outline and clock tree"
 
-# The flight budget: at most 4% of the base's 47,870 placed cells (route-6) added or resized,
-# and at most 2% moved.
+# The flight budget: at most 4% of the base's 47,530 placed cells (release 1.2 build, macros left out)
+# added or resized, and at most 2% moved.
 [[goal]]
 figure = "cells_added"
-max = 1914
+max = 1901
 
 [[goal]]
 figure = "cells_resized"
-max = 1914
+max = 1901
 
 [[goal]]
 figure = "cells_moved"
-max = 957
+max = 950
 
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_resized"
-max = 1914
+max = 1901
 
 # Workload power of the 150 MHz grade: the 134.4 MHz grade's 60.0 mW at the same energy per cycle.
 [[goal]]
