@@ -40,8 +40,10 @@ read_eco_parasitics
 # Hold and slew cells can land on paths near the setup limit, which cells are sized up to win back.
 # Sizing keeps every wire, so the step stays inside the change budget.
 if {!$shift && [worst_slack max slow] < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
-        -skip_buffer_removal
+    with_clock_pin_cells_held {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
+            -skip_buffer_removal
+    }
     legalize_changed $base
     read_eco_parasitics
 }

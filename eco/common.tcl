@@ -94,6 +94,28 @@ proc report_changes {tag base} {
     return $changes
 }
 
+# The clock nets keep the base's wires, which end on the base's pins. A register, gate or buffer
+# on a clock net that was resized or moved would leave its clock wire open, so these cells are
+# never upsized here and are held while the resizer repairs. Buffer insertion refuses a held
+# driver, so they are released again afterwards.
+proc clock_pin_cells {} {
+    set cells {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach term [$net getITerms] { dict set cells [[$term getInst] getName] [$term getInst] }
+    }
+    return $cells
+}
+
+proc with_clock_pin_cells_held {script} {
+    set cells [clock_pin_cells]
+    dict for {name inst} $cells { $inst setDoNotTouch 1 }
+    set failed [catch {uplevel 1 $script} result]
+    dict for {name inst} $cells { $inst setDoNotTouch 0 }
+    if {$failed} { error $result }
+    return $result
+}
+
 # Only cells that are new, resized or off their base place are legalized, so the rest of the
 # routed layout keeps its wires.
 proc legalize_changed {base} {
@@ -286,11 +308,13 @@ proc next_size {cell} {
 # larger size.
 proc repair_extracted_slews {prefix} {
     global route_detour_buffer
+    set held [clock_pin_cells]
     set upsized 0
     for {set round 1} {$round <= 4} {incr round} {
         set changed 0
         dict for {net driver} [electrical_violators] {
             set inst [get_cells -of_objects $driver]
+            if {[dict exists $held [[sta::sta_to_db_inst $inst] getName]]} continue
             set larger [next_size [get_property $inst ref_name]]
             if {$larger eq ""} continue
             replace_cell $inst $larger

@@ -11,96 +11,56 @@ The block is built on IHP SG13G2 at 134.4 MHz as one hardened level with 15 SRAM
 
 ## Targets and measured figures
 
-Two revisions are delivered: the base revision (engineering model), the flow's routed database,
-and the flight revision (flight model), a timing ECO on it for hold uncertainty 0.06 ns and a
-max transition of 0.8 ns (doc/revisions.rst). **Release 1.0 is commit 22eaa1a** (runs/release-1.rst).
-Release 1.1 recovers power and area with the same RTL, function and targets, and adds a goal of
-at most 60.0 mW of workload power on both revisions.
+The block comes in two speed grades, 134.4 MHz and 150 MHz, with the same RTL, function, outline
+and pins, and each grade in two revisions: the base revision (engineering model), the flow's
+routed database, and the flight revision (flight model), a timing ECO on it for hold uncertainty
+0.06 ns and a max transition of 0.8 ns (doc/revisions.rst, doc/integration.rst section Speed
+grades). **Release 1.0 is commit 22eaa1a** (runs/release-1.rst) and **release 1.1 is commit
+25ce0bc** (runs/release-1.1.rst), both at 134.4 MHz.
 
-**Release 1.1 is commit 25ce0bc**: `signoff run --release` gave SIGNOFF PASS with nothing open
-on both configurations (runs `release-base-2` and `release-flight-2`, runs/release-1.1.rst).
-Both revisions are signed off. A clean `make signoff` of commit c7658fc, in a checkout beside the locked files with an empty
-build folder on 8 threads, rebuilt both revisions in 106 minutes (48 to the base's GDS, 24 for the
-flight ECO, 29 of sign-off on both side by side, then the own checks) and gave SIGNOFF PASS on
-both configurations, with `--record` (runs `base11-3` and `flight11-2`); the own checks passed on
-both. The 1.1 figures below come from those runs; base11-3 repeats the figures of the development
-run route-6 and its sign-off base11-2 (runs/runs.rst).
+Release 1.2 adds the 150 MHz grade and builds the 134.4 MHz grade again with the corrected flow.
+@RELEASE@
 
-| target | limit | 1.0 base / flight | 1.1 base | 1.1 flight | runs |
+| target | limit | 134.4 MHz base | 134.4 MHz flight | 150 MHz base | 150 MHz flight |
 |---|---|---|---|---|---|
-| setup, `clk` 7.440 ns, slow / typ / fast | WNS >= 0 | func +0.697 / +0.699 ns at slow | func +0.546 / +1.827 / +2.460 ns; shift +4.728 / +5.787 / +6.389 ns | func +0.543 / +1.829 / +2.461 ns; shift +4.728 / +5.787 / +6.389 ns | base11-3, flight11-2 |
-| hold, slow / typ / fast | WNS >= 0 at 0.04 ns (base), 0.06 ns (flight) uncertainty | fast func +0.062 / +0.080 ns, shift +0.017 / +0.080 ns | func +0.195 / +0.114 / +0.056 ns; shift +0.195 / +0.114 / +0.056 ns | func +0.175 / +0.094 / +0.036 ns; shift +0.175 / +0.094 / +0.036 ns | base11-3, flight11-2 |
-| worst core-net transition, slow | 1.2 ns (base), 0.8 ns (flight) | 1.088 / 0.720 ns | 1.165 ns | 0.787 ns (test-enable pin of a unit clock gate) | `make core-slew` on base11-3, flight11-2 |
-| max transition, capacitance, fanout | constraints and Liberty | no pin over | no pin over | no pin over | base11-3, flight11-2 |
-| clock slew at register clock pins, typ | 150 ps (sign-off) | pass | pass | pass | base11-3, flight11-2 |
-| workload power | <= 60.0 mW (1.1 goal) | 68.48 / 68.53 mW | 58.11 mW | 58.12 mW | base11-3, flight11-2 |
-| flight change | <= 4% added or resized, <= 2% moved, of the base's placed cells | 155 / 8 / 5 of 54,975 | n/a | 11 added, 6 resized, 4 moved of 47,870 (the ECO counts 22 added with its 11 antenna diodes: 0.06%, 0.01%) | flight11-2 |
-| equivalence to the base, frozen parts | proved, pass | pass | n/a | equiv, frozen logic, ports, pins, outline, clock tree pass | flight11-2 |
-| clock wires of the flight | the base's | not held (trunks rerouted) | n/a | all 1,090 clock nets on the base's wires, 0 differing | `make flight` in the clean run |
-| bursts per second | >= 58,000 | 60,264 | 60,264 | same RTL | base11-3 |
-| last sample to `msg_tlast` | <= 6,600 cycles | 6,439 | 6,439 | same RTL | base11-3 |
-| turnaround | <= 6,900 cycles | 6,696 | 6,696 | same RTL | base11-3 |
-| outline | 1.5:1, die area <= 3,144,000 um2 (goal) | 2,171.52 x 1,447.74 um, 3,143,800 um2 | 2,137.44 x 1,425.06 um (1.4999), 3,045,980 um2 | same | route-6, base11-3 |
-| starting utilization | 52% | 52.12% | 51.89% with shared ties counted once | same floorplan | `make check-floorplan`, route-6 |
-| cells | about 30,000 (estimate) | 54,869 routed | 43,559 synthesized, 47,765 routed (47,870 placed with diodes) | 11 slew buffers and 11 antenna diodes added by the ECO | route-6, base11-3 |
-| cell area, routed | reported | 801,841 um2 | 729,679 um2 | 730,280 um2 | base11-3, flight11-2 |
-| tie cells | shared (1.1) | 5,785 | 880 | same | route-6 |
-| insertion delay, skew, slow | <= 3.0 ns, <= 0.6 ns | 1.704, 0.340 ns | 2.102, 0.478 ns | 2.096, 0.472 ns | `make clock-report` |
-| macro clock lead, slow | 0.4 to 0.6 ns (plan) | 0.513 to 0.595 ns | 0.482 to 0.605 ns | same tree | `make clock-report` |
-| hold buffers | < 10% of cell area | 0.78% / 1.08% | 1.13% (504 cells) | 1.13% (504 cells) | `make hold-share` |
-| global route overflow, router violations | 0 | 0, 0 | 0, 0 | 0, 0 | route-6, base11-3, flight11-2 |
-| DRC, LVS, antennas | clean | clean | 0 markers, LVS 12 of 12, pass | 0 markers, LVS 12 of 12, pass | base11-3, flight11-2 |
-| static IR drop | <= 3% per rail | 0.09% | 0.08% (block share 0.134% at 125 C, grid-2) | 0.08% | base11-3, grid-2 |
-| gate simulation, equivalence, RTL match | pass | pass | pass | pass | base11-3, flight11-2 |
-| coverage | 90% of lines and branches | 99.6%, 99.1% | 99.6%, 99.1% | same bench | base11-3 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 (28 of 30, 17 of 20 at the release, which leaves out the gating bench) | same RTL | base11-3, release-base-2 |
-| scan | nine chains, shift simulated | 8 x 686 on `clk`, 72 on `pclk`, passes | passes on the final netlist | passes on the flight netlist | own checks |
+@TABLE@
 
-## Release 1.1: what changed and why
+Runs: the sign-off runs `base12`, `flight12`, `base150` and `flight150` of one `make signoff`
+(runs/runs.rst, runs/release-1.2.rst). Release 1.1 had, at 134.4 MHz, setup +0.546 / +0.543 ns,
+hold +0.056 / +0.036 ns, worst core-net transition 1.165 / 0.787 ns and 58.11 / 58.12 mW (base /
+flight, base11-3 and flight11-2).
 
-Sign-off's per-instance power of the 1.0 base showed the clock network, its buffers and the
-flip-flops' clock pins, taking more than half of the 68.48 mW, with nine clock gates, one per
-unit (runs/power-1.0.rst). Release 1.1 changes the back end only; the RTL stays frozen at
-9623e1e.
+## Release 1.2: what changed and why
 
-- Synthesis puts a clock gate (`sg13g2_slgcp_1`) with `scan_en` as its test enable in front of
-  every bank of four or more registers with a load enable: 61 gates over 1,348 registers
-  (doc/plan.rst, Clock gating).
-- The clock tree is sized from its load: leaves start as `sg13g2_buf_2` and grow until their
-  transition meets a target derived from sign-off's 150 ps clock slew at the typical corner; each
-  bank gate drives one buffer of the tree's sizes; the branches are balanced with delay stages on
-  the placement estimate and again on a global route (doc/plan.rst, Floorplan).
-- Cells are sized down where setup keeps 0.3 ns for the flight change, and one tie cell serves up
-  to 8 tied pins within 180 um, derived from the kit (doc/plan.rst, Tie cells and Timing).
-- The flow repairs the reset ports' removal in shift with a 0.04 ns margin (doc/plan.rst, Timing).
-- The flight ECO keeps every clock net on the base's wires (`make check-clock-wires`) and repairs
-  hold to its uncertainty plus 0.005 ns, the measured gap to sign-off (runs/eco-clock.rst,
-  runs/hold-gap.rst).
+The 1.1 base, timed at 6.667 ns on sign-off's extraction, misses on four endpoints only: a bank
+clock gate's enable in the sequencer (-0.227 ns), two packer read controls (-0.163 and -0.057 ns)
+and `msg_tready` to `wanted` (-0.063 ns). The soft output (+0.313 ns), the recursions (+0.860 ns)
+and the SRAM reads (+0.138 ns) fit, so the grade keeps the RTL, frozen at 9623e1e
+(runs/grade-150.rst, doc/plan.rst section Timing).
 
-The recovered area shrinks the outline, which the flow computes from the 52% starting
-utilization. Power by part, 1.0 against 1.1 (`scripts/power_breakdown.py` on sign-off's
-per-instance tables, runs/power-1.1.rst):
+- **Flow timing equals sign-off's.** The flow and the hand-off views read the kit's cell Liberty
+  (revision 0.1.4), whose pins give capacitance as a range; sign-off reads the flow platform's
+  copies (0.1.3). On the 1.1 base that made the flow 0.224 ns worse on setup and 23 ps worse on
+  hold. With the platform's copies the worst setup and hold agree to the picosecond on the same
+  layout; only port paths differ, by up to 52.6 ps, through the reference register that each
+  picks with its corners. The flow, the ECO, the views and `make core-slew` now read them.
+- **`msg_tready` passes one mux level.** Synthesis had merged the output buffer's select into the
+  next-state logic, so the port passed nine gates to `wanted`. It now keeps the packer's two
+  prepared next states as nets.
+- **Test enable trees are repaired.** Case analysis held `scan_en` and `test_mode`, so every
+  repair after placement skipped their trees, which held the worst core-net transitions of 1.1.
+  They are released around each repair and slew count, and repaired at placement to 0.5 ns.
+- **The 150 MHz grade** (`make CONFIG=aisd_150 ...`, `flow/settings_150.tcl`) sets the 1.1 die
+  rather than deriving it, keeps the 1.1 clock tree and bank gates, and does not size cells down
+  after the tree. `make check-abstract` compares its LEF abstract with the 134.4 MHz grade's.
+- **The flight ECO** sizes cells up for setup after hold repair when the slow corner falls below
+  0.02 ns, and its legalization blocks five tracks either side of a cell that lands under a
+  clock wire.
+- **`make clock-report` fails** when a macro's clock lead leaves the planned 0.4 to 0.6 ns. Read
+  with sign-off's Liberty, the 1.1 tree leads by 0.471 to 0.594 ns; the 0.605 ns of 1.1 came
+  from the kit's Liberty.
 
-| part | 1.0 (signoff-3) | 1.1 base (base11-3) |
-|---|---|---|
-| scan flip-flops (5,560) | 23.56 mW | 19.71 mW |
-| SRAM macros (15) | 23.51 mW | 23.50 mW |
-| clock tree buffers | 13.83 mW (881, `sg13g2_buf_8` and `_16`) | 7.22 mW (1,018, 771 of them `sg13g2_buf_2`) |
-| clock gates | 0.05 mW (9) | 0.14 mW (9 + 61) |
-| hold and delay cells | 0.10 mW (384) | 0.15 mW (508) |
-| other logic and buffers | 7.44 mW | 7.38 mW |
-| **total** | **68.48 mW** | **58.11 mW** |
-
-| measure | predicted before its run | measured |
-|---|---|---|
-| tree sized from its load | about 8 mW | 6.6 mW in the tree (7.0 mW on route-3, pw-1; the gate buffers and balance stages of route-6 took back 0.4 mW) |
-| bank gates from synthesis | 3 to 5 mW at the registers' clock pins | 3.85 mW at the flip-flops, for 0.11 mW in the bank gates |
-| sizing down with slack | not predicted | under 0.1 mW |
-| shared ties (5,785 to 880) | area only | tie area 41,985 to 6,379 um2, no power |
-
-
-Runs on the way: runs/route-1.1.rst (route-3 to route-6), runs/power-1.1.rst, runs/eco-clock.rst,
-runs/hold-gap.rst, runs/views-1.1.rst, runs/release-1.1.rst; all in runs/runs.rst.
+@POWER@
 
 ## Open items and weak points
 
