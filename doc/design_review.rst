@@ -254,9 +254,11 @@ both grades in release 1.2. The runs named are in runs/runs.rst.
      - The ECO repairs slew and hold only, and its check fails on negative setup, so a base closed
        near zero leaves the flight no room.
      - serious
-     - The base keeps the route repair's setup margin of 0.1 ns, which is larger than the delay
-       of a slew buffer, and the test enable trees are repaired to 0.5 ns. The ECO gains a step
-       that sizes cells up for setup after hold repair, inside its 4%.
+     - The flight margin is derived from the flights' slew buffers (``sg13g2_buf_16``, 0.18 to
+       0.26 ns each at the slow corner): a base keeps 0.27 ns of setup, which both 1.2 bases
+       exceed. The test enable trees are repaired to 0.5 ns in the base, so the flight finds no
+       driver at its largest size over 0.8 ns. The ECO gains a step that sizes cells up for setup
+       after hold repair, inside its 4%, and never resizes a cell on a clock net.
      - ``flight150`` with its change counts; the step seen to act in ``ecotest``.
    * - G4
      - 58.11 mW scales to 64.9 mW at 150 MHz, 2.1 mW under the 67.0 mW goal.

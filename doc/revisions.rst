@@ -33,12 +33,16 @@ configurations ``signoff/aisd_150.toml`` and ``signoff/aisd_150_flight.toml``. R
 builds the 134.4 MHz grade again, since the flow now reads the cells' Liberty that sign-off reads,
 repairs the test enable trees after placement and keeps ``msg_tready`` to one mux level.
 
-The base keeps 0.1 ns of setup at the slow corner after the route repair on its own extraction,
-which is now sign-off's, for the flight change. The flight ECO's slew buffers are the only cells
-that it can add on a setup path, and the slowest of them delays its net by @SLEWBUF@
-(runs/grade-150.rst). The ECO also sizes cells up when the slow corner's setup
-falls below 0.02 ns after hold repair, the agreement between its timing and sign-off's, so that
-the flight keeps zero negative slack without new wires.
+The flight ECO's slew buffers are the cells that it adds on paths that may carry setup. Each is an
+``sg13g2_buf_16`` beside the driver of a net over 0.8 ns, and in the release 1.2 flights they
+delay their nets by 0.18 to 0.26 ns at the slow corner (20 buffers at 150 MHz, 1 at 134.4 MHz,
+runs/grade-150.rst), less what the lighter load saves the driver. A base therefore keeps at
+least 0.27 ns of setup at the slow corner for the flight change, the largest of those delays
+rounded up. Both 1.2 bases keep more (+0.344 ns at 134.4 MHz and +0.362 ns at 150 MHz, sign-off's
+figures). The flow's own route repair aims at 0.1 ns, so a base closed between 0.1 and 0.27 ns
+would depend on the ECO's sizing step: after hold repair, the ECO sizes cells up whenever the slow
+corner's setup falls below 0.02 ns, the agreement between its timing and sign-off's, inside the
+change budget and without new wires.
 
 The tables are generated from the sign-off reports named in them and the flow's hold report by
 ``scripts/revision_tables.py``, with the core-net transitions of ``make core-slew``. Setup is

@@ -70,7 +70,12 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     estimate_parasitics -placement
     read_extracted 6_4_repair
     report_timing_summary 6_4_extracted_$round
-    lassign [with_test_ports_free { list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] }] slews loads
+    # The violation counts forgive a limit missed by a rounding error, which sign-off does not: an
+    # SRAM output at 64.07 fF against 64 fF counted as none. The worst check slack decides too.
+    lassign [with_test_ports_free {
+        list [expr {max([sta::max_slew_violation_count], [sta::max_slew_check_slack] < 0)}] \
+            [expr {max([sta::max_capacitance_violation_count], [sta::max_capacitance_check_slack] < 0)}]
+    }] slews loads
     puts "round $round: $slews slew and $loads capacitance violations"
     set hold [list [worst_slack min slow] [worst_slack min fast]]
     set shift_hold [in_shift_mode { list [worst_slack min slow] [worst_slack min fast] }]
