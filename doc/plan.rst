@@ -765,6 +765,17 @@ of engine 2, lead 0.512 ns, slack +0.138 ns) needs a lead of at least 0.374 ns, 
 write (the sample macro of engine 1, lead 0.471 ns, slack +0.169 ns) allows at most 0.640 ns. The
 planned 0.4 to 0.6 ns lies inside both, and ``make clock-report`` fails outside it.
 
+Margins for the flight change follow from what the flight ECO adds. Its slew buffers
+(``sg13g2_buf_16`` beside the driver of a net over 0.8 ns) delay their nets by up to 0.264 ns at
+the slow corner (run ``rel1``), so a base keeps at least 0.27 ns of setup there. The flow's
+transition repair after detailed routing works on its own extraction, which now reads as
+sign-off's, with a margin of 40% of the limit (0.72 ns at the base's 1.2 ns). That margin only
+has to cover nets that the last repair round changed, whose load it estimates before they are
+routed again. The base's nets between 0.8 and 1.2 ns are left to the flight ECO, which repairs
+them to its own 10% margin on the base's extraction. The ``scan_en`` and
+``test_mode`` trees, which case analysis used to hide from every repair after placement, are
+repaired at placement to 0.5 ns, 62% of the flight's limit. @CORESLEW@
+
 The grade keeps the die, the core and the pins of 134.4 MHz (3,045,980 um2), set in
 ``flow/settings_150.tcl`` rather than derived from the synthesized area, and the clock tree and
 bank gates of release 1.1. Cells are not sized down after the tree at 150 MHz, since at 134.4 MHz

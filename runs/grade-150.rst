@@ -91,3 +91,82 @@ each clock that reaches such an endpoint and the flow's search gave a path of ea
 sides now keep the worst row of an endpoint.
 
 Not checked: the shift mode's gap, and the typical corner.
+
+g150-1, ecotest: a first pass of the grade
+------------------------------------------
+
+``g150-1`` (commit bf2c989, the kit's Liberty still in the flow) took the grade to GDS with the
+1.1 die. The flow read +0.004 ns at global route and +0.115 ns on its own extraction after the
+route repair; the same database read +0.223 ns once timed with the platform's Liberty (the start
+of ``ecotest``). ``ecotest`` (commit 87d1534) ran the flight's first steps on it and, with the
+setup margin raised to 0.4 ns in a copy of the settings, saw the new sizing step act::
+
+   [INFO RSZ-0100] Repair move sequence: SizeUpMove
+   [INFO RSZ-0051] Resized 5 instances: 5 up, 0 up match, 0 down, 0 VT
+   2_hold_test: 0 slew and 0 capacitance violations; setup wns 0.406 ns (slow); ...
+
+Sizing down after the tree took the worst placement-estimate slack from +0.170 to +0.089 ns in
+``g150-1``, for under 0.1 mW at 134.4 MHz, so the grade leaves it out.
+
+rel1: both grades from an empty build folder
+--------------------------------------------
+
+``rel1`` built both grades side by side from an empty build folder (commit 87d1534, 8 threads
+each). At 150 MHz the flow's extracted setup was +0.183 ns after the first detailed route and
++0.362 ns after the second repair round, with 0 slew and capacitance violations. Its first flight
+ECO stopped twice, each time at a fault of the ECO rather than of the base:
+
+- A slew buffer hopped along one clock wire for eight legalization rounds
+  (``ERROR: 1 cells keep a pin under a clock wire``). The blockage now reaches five tracks beyond
+  the cell, and the buffer settled in three rounds.
+- The ECO upsized 15 registers for slew, and three clock nets were open once the base's clock
+  wires were put back (``ERROR: clock net clk_e0_ctrl_l3_14 is open``). Cells on clock nets are now
+  held while the resizer repairs and never upsized; their nets are buffered instead (20 buffers,
+  no register resized).
+
+With both fixes (commit ef63b69) the flights passed the ECO's own checks: 0 of 1,083 (134.4 MHz)
+and 0 of 1,077 (150 MHz) clock nets off the base's wires. Sign-off of the four configurations
+then ran. Setup and hold, by sign-off (``func``, slow setup and fast hold):
+
+==================  ==========  ==========
+Configuration       Setup       Hold
+==================  ==========  ==========
+134.4 MHz base      +0.334 ns   +0.039 ns
+134.4 MHz flight    +0.334 ns   +0.019 ns
+150 MHz base        +0.362 ns   +0.015 ns
+150 MHz flight      +0.362 ns   +0.018 ns
+==================  ==========  ==========
+
+Both 134.4 MHz configurations failed ``electrical`` at one pin::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_engine_0/u_sram_demod_b/u_macro/A_DOUT[18] 64.07 fF (at most 64)
+
+The flow read the same 64.07 fF (check slack -7.3e-5 pF), but its violation count, which forgives
+a miss inside its rounding, was zero, and the route repair stopped. It now repeats a round when
+any slew or capacitance check slack is negative (commit 38626a8), which changes both grades from
+detailed routing on. The run was stopped there; at that point the 150 MHz base had passed 14
+checks, among them ``slack``, ``electrical``, ``equiv``, ``bench`` and ``routing``. Its classes at
+6.667 ns, on that run's extraction (run ``rel1``, compare the 1.1 base's table above):
+
+====================  =========  =======  =========
+Class                 Endpoints  Failing  Worst
+====================  =========  =======  =========
+recursion             441        0        +0.617 ns
+soft output           1,027      0        +0.479 ns
+SRAM reads            576        0        +0.362 ns
+SRAM writes           975        0        +1.087 ns
+clock gate enables    70         0        +0.484 ns
+``smp_*`` in          31         0        +2.118 ns
+``smp_ready`` out     1          0        +1.428 ns
+``msg_tready`` in     77         0        +0.497 ns
+message outputs       34         0        +1.608 ns
+APB                   49         0        +4.960 ns
+test and reset ports  21         0        +0.608 ns
+rest                  10,502     0        +0.529 ns
+====================  =========  =======  =========
+
+The flight's slew buffers (``sg13g2_buf_16``) delay their nets by 0.182 to 0.264 ns at the slow
+corner (20 at 150 MHz, on paths with 1.41 ns of slack or more; one of 0.204 ns at 134.4 MHz),
+timed on the flights' own extraction. The class report counts 106 unannotated drivers here,
+against 66 on the 1.1 base; sign-off's ``parasitics`` check passed on the same extraction, and the
+difference was not looked into.

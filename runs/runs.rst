@@ -126,3 +126,30 @@ base-2,             and flight11-2 (runs/release-1.1.rst)                 open, 
 
 Records: runs/route-1.1.rst, runs/power-1.1.rst, runs/eco-clock.rst, runs/hold-gap.rst,
 runs/views-1.1.rst, runs/release-1.1.rst, doc/revision_tables.rst.
+
+Release 1.2
+-----------
+
+========  ========  ====================================================  ==============================
+Run       Commit    What                                                  Result
+========  ========  ====================================================  ==============================
+t11       33102b8   1.1 base rebuilt; sign-off timing; classes at         setup +0.546, hold +0.056 ns
+                    6.667 ns (runs/grade-150.rst)                         (as base11-3); at 6.667 ns 4
+                                                                          endpoints fail, worst -0.227
+gap-1     87d1534   flow timing against t11, kit and platform Liberty     gap -0.224 ns setup, -0.023 ns
+                                                                          hold with the kit's; 0.000 on
+                                                                          both worst slacks with the
+                                                                          platform's
+g150-1    bf2c989   150 MHz grade to GDS, kit Liberty                     flow +0.115 ns extracted
+                                                                          (+0.223 ns by sign-off's
+                                                                          Liberty)
+ecotest   87d1534   flight steps 1 to 3 on g150-1, sizing step forced     5 cells sized up, +0.223 to
+                                                                          +0.406 ns
+rel1      87d1534,  both grades from an empty build folder, flights,      150 MHz +0.362 / +0.015 ns;
+          ef63b69   sign-off of four configurations                       134.4 MHz fails capacitance at
+                                                                          one SRAM output (64.07 fF);
+                                                                          stopped
+@REL2@
+========  ========  ====================================================  ==============================
+
+Records: runs/grade-150.rst, runs/release-1.2.rst.

@@ -5,7 +5,8 @@ complex sample per symbol on a 32-bit valid/ready stream; a loader places each b
 three decoder engines, each engine runs an eight-state soft GMSK demodulator and a six-state frame
 decoder that exchange extrinsic values for up to six iterations, and every message whose CRC-16
 passes leaves on a 32-bit AXI4-Stream. An APB3 port sets the iteration cap and reads the counters.
-The block is built on IHP SG13G2 at 134.4 MHz as one hardened level with 15 SRAM macros.
+The block is built on IHP SG13G2 as one hardened level with 15 SRAM macros, in a 134.4 MHz and a
+150 MHz speed grade of the same RTL and outline.
 
 ![routed layout](runs/routed.png)
 
@@ -64,30 +65,35 @@ and the SRAM reads (+0.138 ns) fit, so the grade keeps the RTL, frozen at 9623e1
 
 ## Open items and weak points
 
-The list of open items is tb/pending, which holds only the locked row `*`. These are not judged by `signoff`, or are judged only in part:
+The list of open items is tb/pending, which holds only the locked row `*`, and signoff/pending,
+which @PENDING@. These are not judged by `signoff`, or are judged only in part:
 
+- Port paths are the one place where the flow's timing and sign-off's still differ: by up to
+  52.6 ps on setup and 4.4 ps on hold on the 1.1 base, because the flow, with both corners in one
+  session, picks another reference register for the port budgets than sign-off does at one corner.
+  Inputs read better in the flow; the route repair's 0.1 ns setup margin covers them.
+- The flow's route repair aims at 0.1 ns of setup, while the flight margin derived from the slew
+  buffers is 0.27 ns. Both 1.2 bases keep more than that, but a base closed between the two would
+  rest on the ECO's sizing step.
+- The flight ECO cannot upsize a register or a clock buffer, since the clock wires are kept; their
+  nets are buffered instead.
 - Mutants 12 (demod A's bit mask held at 1) and 107 (the check's `start` term) survive and are
   argued, not proved, to be invisible at the ports (runs/mutants-3.rst). The clock-gating checks
   that catch three others run as an extra bench on the RTL only, which a release does not count
-  (28 of 30 and 17 of 20 by the main bench alone). The bank gates of 1.1 come from synthesis, so
-  that bench does not see them; sign-off's equivalence and gate simulation do.
+  (28 of 30 and 17 of 20 by the main bench alone). The bank gates come from synthesis, so that
+  bench does not see them; sign-off's equivalence and gate simulation do.
 - `equiv` and `rtl` compare the functional mode; shift rests on the scan shift simulation, which
   checks the chains' connection and order, not their timing.
 - DRC ran without the density rules; the chip fills (doc/integration.rst).
-- One macro leads the registers' mean clock arrival by 0.605 ns at the slow corner, 5 ps over the
-  plan's 0.4 to 0.6 ns; `make clock-report` notes it without failing. The read paths pass setup.
-- The worst core-net transition is 1.165 ns against 1.2 ns on the base and 0.787 ns against
-  0.8 ns on the flight (`make core-slew` on base11-3 and flight11-2, doc/revision_tables.rst); the
-  flow's repair keeps a 10% slew margin on its own extraction only, and sign-off's extraction eats
-  most of it.
-- Timed with the hand-off views, whose parasitics are the flow's extraction, the base's setup is
-  +0.322 ns where sign-off reads +0.546 ns (runs/views-1.1.rst).
+- Only the base revisions' LEF views were built in the release run, for `make check-abstract`;
+  the other views of release 1.2 and `make check-views` were not run, so the integration notes'
+  view figures are those of release 1.1 (views-base-3, views-flight-3), made with the kit's
+  Liberty.
+- The shift mode's flow-against-sign-off gap and the typical corner's were not measured.
 - The floorplan's 50% band along each macro pin edge is a hard blockage to the detailed placer,
-  so the band is empty after placement, in 1.0 and 1.1 alike.
-- The tie sharing checks its wire length before legalization (one net grew from 161 to 178 um in a
-  trial, limit 180 um), and static timing cannot check tie nets, whose cells have no arcs.
-- `scripts/core_slew.tcl` reads the kit's Liberty, whose pin capacitance ranges make it a few
-  picoseconds more pessimistic than sign-off.
+  so the band is empty after placement.
+- The tie sharing checks its wire length before legalization, and static timing cannot check tie
+  nets, whose cells have no arcs.
 - The locked size of 60,000 cells does not match the 30,000 estimate of the plan, and the bench's
   backtoback run depends on workload burst 4 failing.
 
@@ -118,10 +124,11 @@ It regenerates the test cases and compares them with the committed ones, runs
 through synthesis, floorplan, power grid, placement and scan stitching, checks the placed design
 against the floorplan and scan targets, and runs `signoff run --early` on the placed database.
 
-`make signoff` rebuilds both revisions from a clean checkout (48 minutes to the base's GDS and
-24 for the flight ECO, on 8 threads, in base11-3), runs every sign-off check on both configurations side by
-side (signoff/aisd.toml and signoff/aisd_flight.toml, about 30 minutes, most of it DRC), then the
-project's own checks on both. `signoff` is the sign-off; only its SIGNOFF PASS signs a revision
+`make signoff` builds both grades side by side from a clean checkout, each base and its flight
+ECO on 8 threads, runs every sign-off check on the four configurations side by side
+(signoff/aisd.toml, aisd_flight.toml, aisd_150.toml and aisd_150_flight.toml, 4 threads each),
+then the project's own checks on each grade and `make check-abstract`. `make ... CONFIG=aisd_150`
+runs any flow, ECO or check target on the 150 MHz grade (build/aisd_150, build/aisd_150_flight). `signoff` is the sign-off; only its SIGNOFF PASS signs a revision
 off. The own checks judge what it does not: the scan chains, unknowns after reset, the floorplan,
 clock and hold budgets of the plan, and for the flight the grid, macro places and clock tree
 topology against the base.
@@ -131,7 +138,7 @@ topology against the base.
 | `make cases` | regenerates tests/cases/ from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow stages, each saving its database under build/aisd/ and rerun when its inputs' content changes |
 | `make check-floorplan` | utilization (52%), outline (1.5:1), keep-outs, pin sides, macro orientation, scan flops, routing layers |
-| `make clock-report` | insertion delay and register skew of the clock tree, slow and fast corners |
+| `make clock-report` | insertion delay, register skew and macro clock lead, slow and fast corners; `MACRO_LEAD="LOW HIGH"` narrows the lead's range |
 | `make hold-share` | hold cells' share of the cell area (under 10%) |
 | `make scan-shift` | shifts a pattern through all nine scan chains on `6_final.v` (Icarus); `SCAN_BREAK=N` breaks chain N in a copy |
 | `make xreset` | four-state simulation from reset; no control output may be unknown; `XRESET_BREAK=1` removes a reset in a copy |
@@ -142,7 +149,10 @@ topology against the base.
 | `make core-slew` | worst core-net transition of a revision at every mode and corner, on a sign-off run's extraction (`CORE_SLEW_CONFIG`, `CORE_SLEW_ODB`, `CORE_SLEW_SIGNOFF`) |
 | `make own-checks-flight` | check-frozen, clock-report, hold-share and scan-shift on the flight revision (the four-state run reads the RTL, which both share) |
 | `make views`, `make check-views` | hand-off views of each revision under build/views/ and their checks (doc/integration.rst, section Views) |
-| `make signoff` | both revisions built, every sign-off check on both, then the own checks on both |
+| `make check-abstract` | the 150 MHz grade's LEF abstract against the 134.4 MHz grade's; `ABSTRACT_BREAK=PIN` moves a pin in the candidate |
+| `make timing-classes` | setup slack by class on a sign-off run's extraction, with any grade's constraints (`CLASS_SDC`, `CLASS_SIGNOFF`) |
+| `make hold-gap` | the flow's slack against sign-off's, endpoint by endpoint (`GAP_SIDE`, `GAP_CORNER`, `GAP_BUILD`) |
+| `make signoff` | both grades and both revisions built, every sign-off check on the four configurations, then the own checks |
 | `make picture PICTURE_STAGE=6_final` | layout picture of a stage |
 
 Each own check was seen to fail on a bad input (runs/route-2.rst). `python3 model/stats.py`
