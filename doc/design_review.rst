@@ -241,7 +241,7 @@ both grades in release 1.2. The runs named are in runs/runs.rst.
      - The 1.1 base was timed at 6.667 ns on sign-off's extraction and its endpoints sorted by
        class (specification, section Timing). Four endpoints miss, none of them in the soft
        output or the recursions, so the RTL stays. The flow reads sign-off's Liberty (F1).
-     - ``t11`` and the class table in runs/grade-150.rst; the grade's sign-off ``base150``.
+     - ``t11`` and the class tables in runs/grade-150.rst; ``base150`` (setup +0.362 ns).
    * - G2
      - ``msg_tready`` (3.7 ns in) passed up to nine gates to the packer's bookkeeping registers,
        about +0.11 ns at 6.667 ns before derating.
@@ -249,7 +249,7 @@ both grades in release 1.2. The runs named are in runs/runs.rst.
      - A budget row for every port group; synthesis keeps the packer's prepared next states, so
        the port passes one mux level to each register it loads. Its timing report shows that no
        registered copy is needed.
-     - Port slack by group in ``base150`` and ``flight150`` (runs/grade-150.rst).
+     - Class table of ``rel1``: ``msg_tready`` +0.497 ns; ``base150`` and ``flight150`` pass.
    * - G3
      - The ECO repairs slew and hold only, and its check fails on negative setup, so a base closed
        near zero leaves the flight no room.
@@ -259,13 +259,14 @@ both grades in release 1.2. The runs named are in runs/runs.rst.
        exceed. The test enable trees are repaired to 0.5 ns in the base, so the flight finds no
        driver at its largest size over 0.8 ns. The ECO gains a step that sizes cells up for setup
        after hold repair, inside its 4%, and never resizes a cell on a clock net.
-     - ``flight150`` with its change counts; the step seen to act in ``ecotest``.
+     - ``flight150``: 22 added, 7 resized, 6 moved, setup +0.362 ns; the step seen to act in
+       ``ecotest``.
    * - G4
      - 58.11 mW scales to 64.9 mW at 150 MHz, 2.1 mW under the 67.0 mW goal.
      - moderate
      - The grade keeps 1.1's clock tree and bank gates; power is reported by part after each
        closure run.
-     - Sign-off's power and ``scripts/power_breakdown.py`` on ``base150`` and ``flight150``.
+     - ``base150`` 64.52 mW, ``flight150`` 64.52 mW; breakdown in runs/release-1.2.rst.
    * - G5
      - The flow derived the outline from the synthesized area, so any growth would move the die up
        a row and over the goal.
@@ -273,7 +274,8 @@ both grades in release 1.2. The runs named are in runs/runs.rst.
      - The grade's die and core are set to 1.1's in ``flow/settings_150.tcl``. ``make
        check-abstract`` compares the grade's LEF abstract with the 134.4 MHz grade's and was seen
        to fail on a moved pin.
-     - ``make check-floorplan`` and ``make check-abstract`` in the release run.
+     - ``make check-floorplan`` (51.93%) and ``make check-abstract`` (10 of 10 items) in ``rel2``;
+       the check failed there with ``ABSTRACT_BREAK=msg_tready``.
    * - F1
      - The flow and the hand-off views read setup 0.22 ns and hold 22 to 33 ps worse than
        sign-off on the same layout.
@@ -291,7 +293,9 @@ both grades in release 1.2. The runs named are in runs/runs.rst.
      - Case analysis hid the ``scan_en`` and ``test_mode`` trees from every repair after
        placement. They are now released for each repair and slew count, and repaired at
        placement to a transition of their own (0.5 ns).
-     - ``make core-slew`` on the release run's four configurations.
+     - Sign-off's electrical check in ``rel2``: flights 0.726 and 0.732 of 0.8 ns; the 150 MHz
+       base still 1.172 of 1.2 ns, so the base's margin stays thin. ``make core-slew`` stopped on
+       the 1.2 databases (an unannotated driver in its copy of the extraction) and was not run.
    * - F3
      - One macro led the registers by 0.605 ns against the planned 0.4 to 0.6 ns, and the clock
        report only noted it.
@@ -301,4 +305,6 @@ both grades in release 1.2. The runs named are in runs/runs.rst.
        from the read and write budgets at 6.667 ns (0.374 to 0.640 ns on the 1.1 base), which
        contains 0.4 to 0.6 ns. The clock report now fails outside the plan's range, and was seen
        to fail on the 1.1 base with ``MACRO_LEAD="0.5 0.6"``.
-     - ``make clock-report`` on each revision in the release run.
+     - ``make clock-report`` on each revision in the release run: every macro lead is inside the
+       range (0.458 to 0.568 ns at 134.4 MHz, 0.501 to 0.597 ns at 150 MHz), but the rebuilt trees'
+       register skew (0.610 and 0.671 ns) misses 0.6 ns, which stays open (runs/release-1.2.rst).

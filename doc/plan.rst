@@ -774,7 +774,11 @@ has to cover nets that the last repair round changed, whose load it estimates be
 routed again. The base's nets between 0.8 and 1.2 ns are left to the flight ECO, which repairs
 them to its own 10% margin on the base's extraction. The ``scan_en`` and
 ``test_mode`` trees, which case analysis used to hide from every repair after placement, are
-repaired at placement to 0.5 ns, 62% of the flight's limit. @CORESLEW@
+repaired at placement to 0.5 ns, 62% of the flight's limit.
+
+In the release run (``rel2``) sign-off read the flights' pins nearest their limit at 0.726 and
+0.732 of 0.8 ns, where release 1.1's flight had 0.787 ns. The 150 MHz base's nearest pin was at
+1.172 of 1.2 ns, so its margin did not grow.
 
 The grade keeps the die, the core and the pins of 134.4 MHz (3,045,980 um2), set in
 ``flow/settings_150.tcl`` rather than derived from the synthesized area, and the clock tree and

@@ -51,4 +51,8 @@ removal. The core-net transition is the worst on any net inside the block at tha
 corner, against the constraints' max transition. The Liberty column gives the pin nearest its own
 Liberty limit, which is a macro input where that limit is below the constraint.
 
+The tables below are those of release 1.1. The release 1.2 figures of all four revisions are in
+the README and in the record of run ``rel2``, because ``make core-slew``, which the tables need,
+did not run on the 1.2 databases.
+
 .. include:: revision_tables.rst

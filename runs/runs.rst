@@ -149,7 +149,12 @@ rel1      87d1534,  both grades from an empty build folder, flights,      150 MH
           ef63b69   sign-off of four configurations                       134.4 MHz fails capacitance at
                                                                           one SRAM output (64.07 fF);
                                                                           stopped
-@REL2@
+rel2      87d1534   release run: make signoff from detailed routing on;     150 MHz: SIGNOFF PASS, base
+          to        sign-off runs base12, flight12, base150,              +0.362 / +0.015 ns, 64.52 mW;
+          38626a8   flight150 with --record                               flight 22 / 7 / 6 cells;
+                                                                          134.4 MHz: OPEN (64.07 fF);
+                                                                          own clock skew 0.610 to
+                                                                          0.684 ns fails
 ========  ========  ====================================================  ==============================
 
 Records: runs/grade-150.rst, runs/release-1.2.rst.

@@ -20,11 +20,41 @@ grades). **Release 1.0 is commit 22eaa1a** (runs/release-1.rst) and **release 1.
 25ce0bc** (runs/release-1.1.rst), both at 134.4 MHz.
 
 Release 1.2 adds the 150 MHz grade and builds the 134.4 MHz grade again with the corrected flow.
-@RELEASE@
+`make signoff` of run `rel2` (commit 38626a8) built both grades and both revisions from detailed
+routing on, on the global-route databases of `rel1`, which had built them from an empty build
+folder at 87d1534 with the same flow scripts up to that stage (runs/release-1.2.rst).
+**The 150 MHz grade is signed off in both revisions**: SIGNOFF PASS with `--record`, 29 checks
+(base, `base150`) and 30 (flight, `flight150`). **The rebuilt 134.4 MHz grade is not signed off**:
+SIGNOFF OPEN in both revisions (`base12`, `flight12`), with only `electrical` open, for one SRAM
+output at 64.07 fF against its 64 fF limit (tb/pending). Its release 1.1 revisions (commit
+25ce0bc) remain the signed-off 134.4 MHz delivery. The own clock report fails in all four
+revisions on register skew (0.610 to 0.684 ns against 0.6 ns), which is open too. No `--release`
+run was made, because `signoff` refuses `--release` with `--record` and the separate runs did not
+fit in this session.
 
 | target | limit | 134.4 MHz base | 134.4 MHz flight | 150 MHz base | 150 MHz flight |
 |---|---|---|---|---|---|
-@TABLE@
+| setup, `clk` slow / typ / fast (`func`) | WNS >= 0 (7.440 / 6.667 ns) | +0.334 / +1.590 / +2.281 ns | +0.334 / +1.590 / +2.281 ns | +0.362 / +1.385 / +1.863 ns | +0.362 / +1.388 / +1.865 ns |
+| hold, slow / typ / fast (`func`) | WNS >= 0 at 0.04 ns (base), 0.06 ns (flight) | +0.163 / +0.100 / +0.050 ns | +0.143 / +0.080 / +0.030 ns | +0.124 / +0.062 / +0.015 ns | +0.123 / +0.070 / +0.018 ns |
+| max transition, capacitance, fanout | constraints and Liberty | **1 pin over**: SRAM output 64.07 of 64 fF (open) | **same pin** (open) | no pin over | no pin over |
+| transition, pin nearest its limit (sign-off) | 1.2 ns (base), 0.8 ns (flight) | an SRAM input, 0.417 of 0.595 ns (core nets not measured, see open items) | 0.726 of 0.8 ns (sign-off, `u_packer/_1141_/B`) | 1.172 of 1.2 ns (sign-off, `g_engine_2.u_engine_2/_440_/B`) | 0.732 of 0.8 ns (sign-off, `u_packer/_1250_/B`) |
+| workload power (sign-off) | <= 60.0 mW (134.4), <= 67.0 mW (150) | 57.99 mW | 57.99 mW | 64.52 mW | 64.52 mW |
+| bursts per second | >= 58,000 (134.4), >= 64,800 (150) | 60,264 | same RTL | 67,251 | same RTL |
+| last sample to `msg_tlast`, turnaround | <= 6,600, <= 6,900 cycles | 6,439, 6,696 | same RTL | 6,439, 6,696 | same RTL |
+| flight change | <= 4% added or resized, <= 2% moved | n/a | 1 added, 0 resized, 0 moved of 47,756 | n/a | 22 added, 7 resized, 6 moved of 47,530 |
+| equivalence, frozen parts, clock wires | proved, pass, the base's wires | n/a | pass; 0 of 1,083 clock nets differ | n/a | pass; 0 of 1,077 clock nets differ |
+| die, outline | 1.5:1; die <= 3,144,000 / 3,046,000 um2 | 2,137.44 x 1,425.06 um, 3,045,980 um2 | same | same die (set), 3,045,980 um2 | same |
+| LEF abstract against the other grade | equal (`make check-abstract`) | reference | same as base | 10 of 10 items equal | same as base |
+| starting utilization | 52% (+-1) | 51.93% | same | 51.93% | same |
+| cells | about 30,000 (estimate) | 43,703 synthesized, 47,756 placed | 47,757 | 43,703 synthesized, 47,530 placed | 47,562 |
+| insertion, register skew, slow (`make clock-report`) | <= 3.0 ns, <= 0.6 ns | 2.052 ns, **0.610 ns** (open) | 2.052 ns, **0.610 ns** | 2.180 ns, **0.671 ns** (open) | 2.182 ns, **0.684 ns** |
+| macro clock lead, slow | 0.4 to 0.6 ns (plan) | 0.458 to 0.568 ns | same tree | 0.501 to 0.597 ns | same tree |
+| hold buffers | < 10% of cell area | 0.65% (291) | 0.65% (291) | 0.74% (329) | 0.74% (331) |
+| DRC, LVS, antennas, routing | clean | 0 DRC, pass | pass | 0 DRC, pass | pass |
+| static IR drop | <= 3% per rail | 0.076% | 0.076% | 0.093% | 0.093% |
+| gate simulation, equivalence, RTL match, coverage | pass; 90% | pass | pass | pass | pass |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same RTL | 29 of 30, 19 of 20 | same RTL |
+| scan shift, four-state reset | nine chains; no unknown | pass, pass | pass | pass, pass | pass |
 
 Runs: the sign-off runs `base12`, `flight12`, `base150` and `flight150` of one `make signoff`
 (runs/runs.rst, runs/release-1.2.rst). Release 1.1 had, at 134.4 MHz, setup +0.546 / +0.543 ns,
@@ -57,17 +87,32 @@ and the SRAM reads (+0.138 ns) fit, so the grade keeps the RTL, frozen at 9623e1
 - **The flight ECO** sizes cells up for setup after hold repair when the slow corner falls below
   0.02 ns, and its legalization blocks five tracks either side of a cell that lands under a
   clock wire.
+- **The flight ECO leaves every cell on a clock net alone.** It upsized registers for slew in the
+  first 150 MHz flight, which left three clock nets open against the kept clock wires; their nets
+  are now buffered instead.
+- **Detailed routing repeats its repair round** when any slew or capacitance check slack is
+  negative, since the tool's violation count forgave the 64.07 fF miss. On the 134.4 MHz base the
+  extra round did not remove it (open).
 - **`make clock-report` fails** when a macro's clock lead leaves the planned 0.4 to 0.6 ns. Read
   with sign-off's Liberty, the 1.1 tree leads by 0.471 to 0.594 ns; the 0.605 ns of 1.1 came
   from the kit's Liberty.
 
-@POWER@
+Power at 150 MHz is 64.52 mW against the 67.0 mW goal, 11.3% over the 134.4 MHz grade's
+57.99 mW, close to the clock ratio (11.6%). The breakdown by part is in runs/release-1.2.rst.
 
 ## Open items and weak points
 
-The list of open items is tb/pending, which holds only the locked row `*`, and signoff/pending,
-which @PENDING@. These are not judged by `signoff`, or are judged only in part:
+The list of open items is tb/pending: the locked row `*`, the 134.4 MHz grade's capacitance miss
+in both revisions, and the own clock report's register skew. These are not judged by `signoff`, or are judged only in part:
 
+- `make core-slew` stops on the 1.2 databases: its renamed copy of sign-off's extraction leaves
+  one packer driver unannotated (`u_packer/_0879_/Y has loads but no parasitics`), and the class
+  report counts 40 more unannotated drivers than on the 1.1 base. Sign-off's own parasitics check
+  passed. The transitions in the table are therefore sign-off's pin nearest its limit, not the
+  worst core net, and the revision tables of doc/revisions.rst are still those of release 1.1.
+- The worst core-net transition of the 150 MHz base is at least 1.172 of 1.2 ns (sign-off), no
+  better than release 1.1's 1.165 ns: releasing the test enable trees helped the flights (0.726
+  and 0.732 of 0.8 ns, against 0.787 ns) but not the base's thinnest net.
 - Port paths are the one place where the flow's timing and sign-off's still differ: by up to
   52.6 ps on setup and 4.4 ps on hold on the 1.1 base, because the flow, with both corners in one
   session, picks another reference register for the port budgets than sign-off does at one corner.
