@@ -155,6 +155,7 @@ rel2      87d1534   release run: make signoff from detailed routing on;     150 
                                                                           134.4 MHz: OPEN (64.07 fF);
                                                                           own clock skew 0.610 to
                                                                           0.684 ns fails
+ci-13     0ebcb35   .ci/run in a clean clone, empty HOME, 8 threads       passes, about 9 minutes
 ========  ========  ====================================================  ==============================
 
 Records: runs/grade-150.rst, runs/release-1.2.rst.
