@@ -28,6 +28,8 @@ proc registers_below {net} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} continue
+        # diodes that the antenna repair put on clock nets
+        if {[string match *antenna* [[$inst getMaster] getName]]} continue
         if {[[$inst getMaster] getName] eq $clock_gate_cell} {
             lappend pins {*}[registers_below [[$inst findITerm GCLK] getNet]]
         } elseif {[string match clkbuf_* [$inst getName]]} {
@@ -45,27 +47,56 @@ proc mean_arrival {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
-# stages in front of a buffer's input, beside it
+# the clock input and output of a cell of the tree: a buffer's A and X, a gate's CLK and GCLK
+proc tree_input {inst} {
+    global clock_gate_cell
+    return [$inst findITerm [expr {[[$inst getMaster] getName] eq $clock_gate_cell ? "CLK" : "A"}]]
+}
+
+proc tree_output {inst} {
+    global clock_gate_cell
+    return [$inst findITerm [expr {[[$inst getMaster] getName] eq $clock_gate_cell ? "GCLK" : "X"}]]
+}
+
+# buffers and gates of the tree that a clock net drives
+proc tree_children {net} {
+    global clock_gate_cell
+    set children {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $clock_gate_cell || [string match clkbuf_* [$inst getName]]} {
+            lappend children $inst
+        }
+    }
+    return $children
+}
+
+# stages in front of the clock input of a buffer or gate, beside it
 proc delay_stages {inst count tag} {
     global clock_delay_cell
     set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    set input [[$inst findITerm A] getNet]
+    set input_term [tree_input $inst]
+    set input [$input_term getNet]
     set box [$inst getBBox]
     set x [expr {[$box xMin] / $dbu}]
     set y [expr {[$box yMin] / $dbu}]
+    set tag [string map {/ _ . _} $tag]
     for {set index 0} {$index < $count} {incr index} {
         set stage [clock_buffer clkbuf_${tag}_$index $clock_delay_cell $x $y $input clk_${tag}_$index]
         set input [[$stage findITerm X] getNet]
     }
-    [$inst findITerm A] disconnect
-    [$inst findITerm A] connect $input
+    $input_term disconnect
+    $input_term connect $input
 }
 
 proc estimate_clock {estimate} {
     if {$estimate eq "placement"} {
         estimate_parasitics -placement
-    } else {
+    } elseif {$estimate eq "global_routing"} {
         estimate_parasitics -global_routing
+    } elseif {$estimate ne "extracted"} {
+        flow_error "no clock estimate $estimate"
     }
 }
 
@@ -84,7 +115,7 @@ proc route_for_balance {} {
 # They are routed by a new global route: the incremental one crashed in detailed_placement on the
 # nets of buffers made before it started (GlobalRouter::addDirtyNet), and the whole takes 16 s.
 proc settle_clock {estimate} {
-    if {$estimate eq "placement"} return
+    if {$estimate ne "global_routing"} return
     detailed_placement
     global_route
 }
@@ -106,10 +137,12 @@ proc clock_domain_roots {} {
 
 # Every branch whose registers' mean arrival at the slow corner is earlier than the latest gets
 # stages of clock_delay_cell in front of its root, as many whole stages of clock_delay_stage as
-# the difference holds, so that no branch passes the latest, checked again after each pass. Then
-# each macro's chain grows by the nearest whole number of stages until the macro leads the
-# registers' mean by the middle of the planned lead. Returns the number of stages added. estimate is placement or global_routing; tag names the stages.
-proc balance_clock_tree {roots estimate tag} {
+# the difference holds, so that no branch passes the latest, checked again after each pass. With
+# trim set, the subtrees whose registers stay early are then delayed (trim_clock_tree). Last, each
+# macro's chain grows by the nearest whole number of stages until the macro leads the registers'
+# mean by the middle of the planned lead. Returns the number of stages added. estimate is
+# placement or global_routing; tag names the stages.
+proc balance_clock_tree {roots estimate tag {trim 0}} {
     global clock_delay_stage macro_clock_lead
     if {![llength $roots]} { flow_error "no clock branches to balance" }
     set domain_pins {}
@@ -140,9 +173,79 @@ proc balance_clock_tree {roots estimate tag} {
         settle_clock $estimate
     }
 
-    set register_pins [concat {*}[dict values $domain_pins]]
+    if {$trim} {
+        global clock_trim_window
+        incr added [trim_clock_tree $roots $estimate trim $clock_trim_window]
+    }
+
+    incr added [lead_macros [concat {*}[dict values $domain_pins]] $estimate $tag 3]
+    return $added
+}
+
+# Balancing the branches' means leaves the registers of a branch spread: a gate that synthesis put
+# in front of a bank, with a subtree of its own, sits one stage deeper than the rest of its branch
+# and clocks its registers a stage later. Each pass finds, from the branch roots down, the largest
+# subtrees whose earliest register is more than window before the latest register of the clock
+# and puts in front of each as many stages of clock_delay_cell as bring its earliest register
+# within the window, but no more than keep its latest register a stage and a half (the guard for
+# a stage's delay into a strong buffer) before the latest of the clock, counting clock_delay_stage
+# a stage. Where that leaves registers of a subtree early, its children are looked at in turn,
+# counting the stages already put above them. The last pass only measures. On extracted wires
+# the new stages' nets, each a few microns beside its load, have no parasitics, and later passes
+# read them so. Returns the number of stages added.
+proc trim_clock_tree {roots estimate tag window {passes 5}} {
+    global clock_delay_stage
+    set guard [expr {1.5 * $clock_delay_stage}]
+    set added 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        estimate_clock $estimate
+        set arrivals {}
+        foreach root $roots {
+            foreach pin [registers_below [[tree_output $root] getNet]] {
+                dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+            }
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+        set threshold [expr {$latest - $window}]
+        set delayed {}
+        set queue [lmap root $roots {list $root 0.0}]
+        while {[llength $queue]} {
+            lassign [lindex $queue 0] inst offset
+            set queue [lrange $queue 1 end]
+            set net [[tree_output $inst] getNet]
+            set values [lmap pin [registers_below $net] {expr {[dict get $arrivals [get_full_name $pin]] + $offset}}]
+            if {![llength $values]} continue
+            set low [tcl::mathfunc::min {*}$values]
+            if {$low >= $threshold} continue
+            set need [expr {int(ceil(($threshold - $low) / $clock_delay_stage))}]
+            set room [expr {int(floor(($latest - [tcl::mathfunc::max {*}$values] - $guard) / $clock_delay_stage)) + 1}]
+            set room [expr {max($room, 0)}]
+            if {$room > 0} { dict set delayed $inst [expr {min($need, $room)}] }
+            if {$need > $room} {
+                set below [expr {$offset + $room * $clock_delay_stage}]
+                foreach child [tree_children $net] { lappend queue [list $child $below] }
+            }
+        }
+        set stages [::tcl::mathop::+ 0 {*}[dict values $delayed]]
+        puts [format "trim %s pass %d: registers from %.3f to %.3f ns, skew %.3f ns, %d stages in front of %d subtrees" \
+            $tag $pass $earliest $latest [expr {$latest - $earliest}] $stages [dict size $delayed]]
+        if {![dict size $delayed] || $pass == $passes} break
+        dict for {inst count} $delayed { delay_stages $inst $count [$inst getName]_${tag}$pass }
+        incr added $stages
+        settle_clock $estimate
+    }
+    return $added
+}
+
+# Each macro's chain grows by the nearest whole number of stages until the macro leads the mean of
+# the given register clock pins by the middle of the planned lead, in at most passes passes.
+# Returns the number of stages added.
+proc lead_macros {register_pins estimate tag passes} {
+    global clock_delay_stage macro_clock_lead
+    set added 0
     set lead [expr {([lindex $macro_clock_lead 0] + [lindex $macro_clock_lead 1]) / 2}]
-    for {set pass 1} {$pass <= 3} {incr pass} {
+    for {set pass 1} {$pass <= $passes} {incr pass} {
         estimate_clock $estimate
         set register_mean [mean_arrival $register_pins]
         set inserted 0

@@ -401,7 +401,7 @@ if {[llength $slow]} { puts "clock buffers over the slew target at the largest s
 balance_clock_tree $domain_roots placement cts
 detailed_placement
 route_for_balance
-balance_clock_tree $domain_roots global_routing grt
+balance_clock_tree $domain_roots global_routing grt 1
 
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 load_stage 6_3_grt
 set ::clock_tree_built 1
 read_constraints
@@ -36,30 +37,65 @@ proc signature {net} {
 }
 
 # Nets that stay over the slew or load limit once repaired are detours that the repair takes
-# for short wires. Each gets a strong buffer beside its driver, which then drives the detour.
+# for short wires, or nets driven by an SRAM output, which the repair leaves as they are. Each gets
+# a strong buffer beside its driver, which then drives the net. The list of violators forgives a
+# limit missed by a rounding error (an SRAM output at 64.07 fF against 64 fF was not listed), and
+# with slew and load asked for together it came out empty, so each check is listed on its own and
+# its worst pin is added whenever the worst slack is negative. Every row must name a pin or port.
+proc check_rows {args} {
+    sta::redirect_string_begin
+    report_check_types {*}$args
+    set text [sta::redirect_string_end]
+    set names {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+(\s+\(VIOLATED\))?\s*$} $line -> name]} {
+            lappend names $name
+        } elseif {[string match *VIOLATED* $line]} {
+            flow_error "report_check_types $args: unparsed line '$line'"
+        }
+    }
+    return $names
+}
+
+proc violating_nets {} {
+    set nets {}
+    foreach check {-max_slew -max_capacitance} {
+        set slack [expr {$check eq "-max_slew" ? [sta::max_slew_check_slack] : [sta::max_capacitance_check_slack]}]
+        set names [check_rows $check -violators]
+        if {$slack < 0} {
+            set worst [check_rows $check]
+            if {![llength $worst]} { flow_error "report_check_types $check names no pin at a worst slack of $slack" }
+            lappend names {*}$worst
+        }
+        foreach name $names {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} { set pin [get_ports -quiet $name] }
+            if {$pin eq ""} { flow_error "report_check_types $check: no pin or port $name" }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} { flow_error "report_check_types $check: $name is on no net" }
+            dict set nets [get_full_name $net] $net
+        }
+    }
+    return $nets
+}
+
 proc buffer_detours {round} {
     global route_detour_buffer
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
-    set text [sta::redirect_string_end]
-    set nets {}
-    foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} continue
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net ne ""} { dict set nets [get_full_name $net] $net }
-    }
+    set nets [with_test_ports_free { violating_nets }]
     set count 0
     dict for {name net} $nets {
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $driver] != 1} continue
+        if {[llength $driver] != 1 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+            puts "detour $name: a clock net or not one driver, left to the repair"
+            continue
+        }
         set iterm [sta::sta_to_db_pin $driver]
         lassign [$iterm getAvgXY] found x y
-        if {!$found} continue
+        if {!$found} { flow_error "detour $name: driver [get_full_name $driver] has no location" }
         set dbu [[ord::get_db_block] getDbUnitsPerMicron]
         insert_buffer -buffer_cell $route_detour_buffer -net $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name detour_${round}_$count -net_name detour_${round}_$count
+        puts "detour $name: buffered beside [get_full_name $driver]"
         incr count
     }
     puts "detours: $count nets buffered beside their drivers"
@@ -81,7 +117,17 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     set shift_hold [in_shift_mode { list [worst_slack min slow] [worst_slack min fast] }]
     puts "round $round: shift hold [join $shift_hold { ns (slow), }] ns (fast)"
     set held [expr {[lindex $hold 0] >= 0 && [lindex $hold 1] >= 0 && [lindex $shift_hold 0] >= 0 && [lindex $shift_hold 1] >= 0}]
-    if {$slews == 0 && $loads == 0 && [worst_slack max slow] >= 0 && $held} break
+    # The tree was balanced on global-route estimates, which read the long Metal5 branch nets light:
+    # one engine's free branch, which also clocks the loader across the core, came out 0.24 to
+    # 0.37 ns later once extracted. The extracted register skew decides whether the tree is
+    # trimmed again here.
+    set clock_roots [clock_domain_roots]
+    set clock_pins [concat {*}[lmap root $clock_roots {registers_below [[$root findITerm X] getNet]}]]
+    set clock_arrivals [lmap pin $clock_pins {get_property $pin arrival_max_rise}]
+    set skew [expr {[tcl::mathfunc::max {*}$clock_arrivals] - [tcl::mathfunc::min {*}$clock_arrivals]}]
+    set trim [expr {$skew > $clock_route_trim_window}]
+    puts [format "round %d: register clock skew %.3f ns, window %.3f ns" $round $skew $clock_route_trim_window]
+    if {$slews == 0 && $loads == 0 && [worst_slack max slow] >= 0 && $held && !$trim} break
 
     set cells {}
     foreach inst [$block getInsts] {
@@ -93,6 +139,10 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     }
 
     global_route -start_incremental
+    if {$trim} {
+        trim_clock_tree $clock_roots extracted route$round $clock_route_trim_window 3
+        lead_macros $clock_pins extracted route$round 1
+    }
     with_test_ports_free { repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin }
     buffer_detours $round
     repair_timing -setup -setup_margin $route_repair_setup_margin

@@ -36,7 +36,7 @@ DPL_HASH := $(call content,flow/common.tcl flow/detail_place.tcl flow/ties.tcl $
 CTS_HASH := $(call content,flow/common.tcl flow/cts.tcl flow/clock_balance.tcl $(FLOW_SDC),$(DPL_HASH),clock tree)
 REPAIR_HASH := $(call content,flow/common.tcl flow/repair.tcl $(FLOW_SDC),$(CTS_HASH),clock tree timing repair)
 GRT_HASH := $(call content,flow/common.tcl flow/groute.tcl $(FLOW_SDC),$(REPAIR_HASH),clock tree timing repair routing)
-DRT_HASH := $(call content,flow/common.tcl flow/droute.tcl,$(GRT_HASH),clock tree routing route repair)
+DRT_HASH := $(call content,flow/common.tcl flow/droute.tcl flow/clock_balance.tcl,$(GRT_HASH),clock tree routing route repair)
 FINAL_HASH := $(call content,flow/common.tcl flow/finish.tcl,$(DRT_HASH),kit finish)
 
 .PHONY: synth floorplan pdn place cts route gds clock-report hold-share check-floorplan flow-stamps

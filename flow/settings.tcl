@@ -101,6 +101,10 @@ set clock_slew_target 0.18
 set clock_branch_slew_target 0.12
 set clock_delay_cell sg13g2_buf_2
 set clock_delay_stage 0.12
+# The tree is trimmed to this window on the global-route estimate. That estimate read the free
+# branch of one engine, which also clocks the loader across the core, 0.1 to 0.37 ns early against
+# the extraction of the routed block, so the repair rounds after routing trim it again.
+set clock_trim_window 0.35
 set clock_insertion_limit 3.0
 set clock_skew_limit 0.6
 set macro_clock_lead {0.4 0.6}
@@ -133,6 +137,8 @@ set route_repair_slew_margin 40
 set route_repair_cap_margin 30
 set route_repair_setup_margin 0.1
 set route_detour_buffer sg13g2_buf_16
+# register skew on extracted wires above which a repair round trims the clock tree again
+set clock_route_trim_window 0.45
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
