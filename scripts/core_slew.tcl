@@ -107,13 +107,28 @@ foreach line [split $listed \n] {
     if {[string trim $line] ne ""} { lappend names [string trim $line] }
 }
 if {[llength $names] != $unannotated} { fail "cannot read the unannotated drivers:\n$log" }
+# An output whose net has no other pin has no wire to extract: input ports that reach nothing,
+# and gate outputs on nets that synthesis kept by name after their loads were merged away.
+set dangling_ports 0
+set dangling_outputs 0
 foreach name $names {
     set port [$block findBTerm $name]
-    if {$port eq "NULL" || ([$port getNet] ne "NULL" && [llength [[$port getNet] getITerms]])} {
+    if {$port ne "NULL"} {
+        if {[$port getNet] ne "NULL" && [llength [[$port getNet] getITerms]]} {
+            fail "driver $name has loads but no parasitics in $spef_file"
+        }
+        incr dangling_ports
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} { fail "unannotated driver $name is neither a port nor one pin" }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
         fail "driver $name has loads but no parasitics in $spef_file"
     }
+    incr dangling_outputs
 }
-puts "core_slew: $unannotated unannotated drivers, all ports without loads"
+puts "core_slew: $unannotated unannotated drivers: $dangling_ports ports and $dangling_outputs cell outputs that reach nothing"
 
 # constraints
 set ::clock_tree_built 1
