@@ -251,15 +251,15 @@ proc lead_macros {register_pins estimate tag passes} {
         set inserted 0
         foreach macro [blocks] {
             set clock_pin [get_pins [$macro getName]/A_CLK]
-            set early [expr {$register_mean - $lead - [get_property $clock_pin arrival_max_rise]}]
-            set count [expr {int(round($early / $clock_delay_stage))}]
+            set macro_lead [expr {$register_mean - [get_property $clock_pin arrival_max_rise]}]
+            set count [expr {int(round(($macro_lead - $lead) / $clock_delay_stage))}]
             if {$count > 0} {
                 delay_stages [[[[$macro findITerm A_CLK] getNet] getFirstOutput] getInst] $count \
                     [string map {/ _ . _} [$macro getName]]_${tag}$pass
                 incr inserted $count
             }
             puts [format "macro lead %s pass %d: %s %.3f ns, %d stages" $tag $pass [$macro getName] \
-                [expr {$register_mean - [get_property $clock_pin arrival_max_rise]}] [expr {max($count, 0)}]]
+                $macro_lead [expr {max($count, 0)}]]
         }
         incr added $inserted
         if {!$inserted} break

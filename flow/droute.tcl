@@ -42,6 +42,24 @@ proc signature {net} {
 # limit missed by a rounding error (an SRAM output at 64.07 fF against 64 fF was not listed), and
 # with slew and load asked for together it came out empty, so each check is listed on its own and
 # its worst pin is added whenever the worst slack is negative. Every row must name a pin or port.
+# The design-level transition limit of the constraints, less route_detour_slew_margin percent,
+# while the script runs: the repair rounds judge slews on extracted wires against it, so that the
+# nets that the estimate read light keep that margin at sign-off, which reads the same extraction.
+proc with_detour_slew_limit {script} {
+    global route_detour_slew_margin
+    set handle [open $::env(SDC_FILE)]
+    set text [read $handle]
+    close $handle
+    if {![regexp {\nset_max_transition ([0-9.]+) \[current_design\]} $text -> limit]} {
+        flow_error "no design-level set_max_transition in $::env(SDC_FILE)"
+    }
+    set_max_transition [expr {$limit * (1.0 - $route_detour_slew_margin / 100.0)}] [current_design]
+    set failed [catch {uplevel 1 $script} result]
+    set_max_transition $limit [current_design]
+    if {$failed} { error $result }
+    return $result
+}
+
 proc check_rows {args} {
     sta::redirect_string_begin
     report_check_types {*}$args
@@ -81,7 +99,7 @@ proc violating_nets {} {
 
 proc buffer_detours {round} {
     global route_detour_buffer
-    set nets [with_test_ports_free { violating_nets }]
+    set nets [with_test_ports_free { with_detour_slew_limit { violating_nets } }]
     set count 0
     dict for {name net} $nets {
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -108,11 +126,11 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     report_timing_summary 6_4_extracted_$round
     # The violation counts forgive a limit missed by a rounding error, which sign-off does not: an
     # SRAM output at 64.07 fF against 64 fF counted as none. The worst check slack decides too.
-    lassign [with_test_ports_free {
+    lassign [with_test_ports_free { with_detour_slew_limit {
         list [expr {max([sta::max_slew_violation_count], [sta::max_slew_check_slack] < 0)}] \
             [expr {max([sta::max_capacitance_violation_count], [sta::max_capacitance_check_slack] < 0)}]
-    }] slews loads
-    puts "round $round: $slews slew and $loads capacitance violations"
+    } }] slews loads
+    puts "round $round: $slews slew (limit less $route_detour_slew_margin%) and $loads capacitance violations"
     set hold [list [worst_slack min slow] [worst_slack min fast]]
     set shift_hold [in_shift_mode { list [worst_slack min slow] [worst_slack min fast] }]
     puts "round $round: shift hold [join $shift_hold { ns (slow), }] ns (fast)"
@@ -120,12 +138,14 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     # The tree was balanced on global-route estimates, which read the long Metal5 branch nets light:
     # one engine's free branch, which also clocks the loader across the core, came out 0.24 to
     # 0.37 ns later once extracted. The extracted register skew decides whether the tree is
-    # trimmed again here.
+    # trimmed again here, in any round but the last, whose changes no later round measures. The
+    # new stages' nets are then estimated and the extraction read again, since the repair stopped
+    # on cells added outside it (EST-0104); the next round extracts them.
     set clock_roots [clock_domain_roots]
     set clock_pins [concat {*}[lmap root $clock_roots {registers_below [[$root findITerm X] getNet]}]]
     set clock_arrivals [lmap pin $clock_pins {get_property $pin arrival_max_rise}]
     set skew [expr {[tcl::mathfunc::max {*}$clock_arrivals] - [tcl::mathfunc::min {*}$clock_arrivals]}]
-    set trim [expr {$skew > $clock_route_trim_window}]
+    set trim [expr {$skew > $clock_route_trim_window && $round < $route_repair_rounds}]
     puts [format "round %d: register clock skew %.3f ns, window %.3f ns" $round $skew $clock_route_trim_window]
     if {$slews == 0 && $loads == 0 && [worst_slack max slow] >= 0 && $held && !$trim} break
 
@@ -138,11 +158,13 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
         if {[$net getSigType] in {SIGNAL CLOCK}} { dict set pins [$net getName] [signature $net] }
     }
 
-    global_route -start_incremental
     if {$trim} {
         trim_clock_tree $clock_roots extracted route$round $clock_route_trim_window 3
         lead_macros $clock_pins extracted route$round 1
+        estimate_parasitics -placement
+        dict for {corner scale} $corner_cap_scale { read_spef -corner $corner $build/6_4_repair.$corner.spef }
     }
+    global_route -start_incremental
     with_test_ports_free { repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin }
     buffer_detours $round
     repair_timing -setup -setup_margin $route_repair_setup_margin

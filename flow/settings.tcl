@@ -137,6 +137,9 @@ set route_repair_slew_margin 40
 set route_repair_cap_margin 30
 set route_repair_setup_margin 0.1
 set route_detour_buffer sg13g2_buf_16
+# Repair rounds read slews on extracted wires against the limit less this share (percent):
+# sign-off reads the same extraction, so it keeps the margin that the last round leaves.
+set route_detour_slew_margin 5
 # register skew on extracted wires above which a repair round trims the clock tree again
 set clock_route_trim_window 0.45
 
