@@ -20,7 +20,7 @@ with_test_ports_free { report_check_types -max_slew -max_capacitance -violators 
 # slew and load to the flight limits, on the extraction and then on the estimate
 repair_extracted_slews flight_slew
 count_violations 1_slew_extracted
-with_clock_pin_cells_held { with_test_ports_free { repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin } }
+with_clock_pin_cells_sized_back { with_test_ports_free { repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin } }
 legalize_changed $base
 read_eco_parasitics
 count_violations 1_slew

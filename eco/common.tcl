@@ -116,6 +116,27 @@ proc with_clock_pin_cells_held {script} {
     return $result
 }
 
+# The same hold for a repair that may buffer: a cell held by dont_touch stopped repair_design when
+# it chose to buffer in front of such a cell's data pin (RSZ-3006, ODB-1211 on a scan enable and a
+# scan data pin in rel3). The cells stay free while the script runs, and any of them that it
+# resized takes its base size back. Repair moves no existing cell.
+proc with_clock_pin_cells_sized_back {script} {
+    set cells [clock_pin_cells]
+    set masters {}
+    dict for {name inst} $cells { dict set masters $name [[$inst getMaster] getName] }
+    set failed [catch {uplevel 1 $script} result]
+    set restored 0
+    dict for {name inst} $cells {
+        if {[[$inst getMaster] getName] ne [dict get $masters $name]} {
+            replace_cell $name [dict get $masters $name]
+            incr restored
+        }
+    }
+    puts "cells on clock nets given their base size back: $restored"
+    if {$failed} { error $result }
+    return $result
+}
+
 # Only cells that are new, resized or off their base place are legalized, so the rest of the
 # routed layout keeps its wires.
 proc legalize_changed {base} {
