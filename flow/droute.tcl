@@ -147,7 +147,22 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     set skew [expr {[tcl::mathfunc::max {*}$clock_arrivals] - [tcl::mathfunc::min {*}$clock_arrivals]}]
     set trim [expr {$skew > $clock_route_trim_window && $round < $route_repair_rounds}]
     puts [format "round %d: register clock skew %.3f ns, window %.3f ns" $round $skew $clock_route_trim_window]
-    if {$slews == 0 && $loads == 0 && [worst_slack max slow] >= 0 && $held && !$trim} break
+    # The macros' lead over the register mean moves with every trim and with the extraction of the
+    # stages added before, so it is measured in every round, and a macro that leads by half a
+    # stage more than the middle of the plan's range gets its stages (lead_macros) in any round but
+    # the last. The rel3 bases, led in the first round only, ended at 0.524 to 0.630 ns.
+    set register_mean [mean_arrival $clock_pins]
+    set leads [lmap macro [blocks] {
+        expr {$register_mean - [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]}
+    }]
+    set middle [expr {([lindex $macro_clock_lead 0] + [lindex $macro_clock_lead 1]) / 2}]
+    set lead [expr {[llength $leads] && [tcl::mathfunc::max {*}$leads] - $middle > $clock_delay_stage / 2
+        && $round < $route_repair_rounds}]
+    if {[llength $leads]} {
+        puts [format "round %d: macro clock lead %.3f to %.3f ns, range %.3f to %.3f ns" $round \
+            [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] {*}$macro_clock_lead]
+    }
+    if {$slews == 0 && $loads == 0 && [worst_slack max slow] >= 0 && $held && !$trim && !$lead} break
 
     set cells {}
     foreach inst [$block getInsts] {
@@ -158,13 +173,16 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
         if {[$net getSigType] in {SIGNAL CLOCK}} { dict set pins [$net getName] [signature $net] }
     }
 
-    if {$trim} {
-        trim_clock_tree $clock_roots extracted route$round $clock_route_trim_window 3
+    # The incremental global route starts before the clock stages are added: it routes only the
+    # nets that it sees created or changed, and the stages' nets made before it stayed unrouted
+    # (ten open clock nets in the rel3 bases).
+    global_route -start_incremental
+    if {$trim || $lead} {
+        if {$trim} { trim_clock_tree $clock_roots extracted route$round $clock_route_trim_window 3 }
         lead_macros $clock_pins extracted route$round 1
         estimate_parasitics -placement
         dict for {corner scale} $corner_cap_scale { read_spef -corner $corner $build/6_4_repair.$corner.spef }
     }
-    global_route -start_incremental
     with_test_ports_free { repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin }
     buffer_detours $round
     repair_timing -setup -setup_margin $route_repair_setup_margin
@@ -196,6 +214,20 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     if {![dict size $touched]} break
     route
 }
+
+# Every net with more than one pin has its wires: a net left out of the incremental global route
+# has no guides, and the detailed router leaves it open without a violation.
+set open {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        lappend open [$net getName]
+    }
+}
+if {[llength $open]} {
+    flow_error "[llength $open] nets without wires after routing: [lrange $open 0 9]"
+}
+puts "open nets after routing: 0"
 
 set violations 0
 if {[file exists $reports/6_4_route_drc.rpt]} {
