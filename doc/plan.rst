@@ -769,10 +769,15 @@ Margins for the flight change follow from what the flight ECO adds. Its slew buf
 (``sg13g2_buf_16`` beside the driver of a net over 0.8 ns) delay their nets by up to 0.264 ns at
 the slow corner (run ``rel1``), so a base keeps at least 0.27 ns of setup there. The flow's
 transition repair after detailed routing works on its own extraction, which now reads as
-sign-off's, with a margin of 40% of the limit (0.72 ns at the base's 1.2 ns). That margin only
-has to cover nets that the last repair round changed, whose load it estimates before they are
-routed again. The base's nets between 0.8 and 1.2 ns are left to the flight ECO, which repairs
-them to its own 10% margin on the base's extraction. The ``scan_en`` and
+sign-off's, with a margin of 40% of the limit (0.72 ns at the base's 1.2 ns). That margin acts
+only on the nets that the repair changes, whose load it estimates before they are routed again;
+a net that it leaves keeps its extracted transition. So each round counts the slews on the
+extracted wires against the limit less 5% (1.14 ns at 1.2 ns), and a net still over it after the
+repair is buffered beside its driver (``sg13g2_buf_16``). The 5% covers the rerouting of the
+last round's changed nets, which no round extracts again: in ``rel2`` the 150 MHz base kept
+``ld_addr[3]`` of engine 2 at 1.172 of 1.2 ns at sign-off, a register output with 0.174 pF of
+wire that the rounds had counted as under the limit. The base's nets between 0.8 and 1.2 ns are
+left to the flight ECO, which repairs them to its own 10% margin on the base's extraction. The ``scan_en`` and
 ``test_mode`` trees, which case analysis used to hide from every repair after placement, are
 repaired at placement to 0.5 ns, 62% of the flight's limit.
 
@@ -879,6 +884,28 @@ first buffer of the free branch, lengthened by the nearest whole number of stage
 leads the registers' mean by 0.5 ns, the middle of the planned 0.4 to 0.6 ns. Budget at the slow corner: 1.2 ns of
 trunk, 0.4 ns for the gate and its buffer, 1.4 ns of leaf tree and balance, 3.0 ns at most; skew
 at most 0.6 ns between registers.
+
+Balancing the means leaves each branch's registers spread: a gate with a subtree of its own sits a
+stage deeper than the rest of its branch. In release 1.2 the trees, built again with sign-off's
+Liberty, came out at 0.610 ns (134.4 MHz) and 0.671 ns (150 MHz) of register skew on extraction
+(``rel2``). Two causes were read from those databases. The late end was a gated subtree of one
+engine's free branch, which also clocks the loader across the width of the core; and the
+global-route estimate read that branch 0.24 to 0.37 ns early against the extraction, because its
+long Metal5 nets carry about twice the capacitance that the estimate gives Metal5
+(``clk_e1_free_1``: 0.237 pF extracted, 0.111 pF estimated, for 1.2 mm of wire). So the tree is
+trimmed twice. At the tree stage, after the branches' means are balanced on the global-route
+estimate, every subtree whose earliest register lies more than 0.35 ns before the latest register
+of the clock gets stages of ``sg13g2_buf_2`` in front of its root, as many as bring it inside that
+window while its own latest register stays a stage and a half before the latest; a subtree that
+holds both early and late registers is split into its children. After detailed routing, each
+repair round but the last measures the register skew and the macros' lead on the extracted wires;
+it trims again to 0.45 ns when the skew is wider, and gives a macro a stage when it leads by more
+than half a stage (0.06 ns) over the middle of its range. The next round extracts the result. On
+``rel2``'s routed bases that trim took the skew from 0.671 to 0.449 ns with 36 stages (150 MHz)
+and from 0.610 to 0.450 ns with 8 (134.4 MHz). The 0.15 ns left to the limit covers the last
+round's rerouting. Led in the first round only, the macros of the first ``rel3`` base ended at
+0.524 to 0.630 ns (150 MHz), since the trim moves the register mean later; hence the lead in every
+round.
 
 Signals use Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 vertical stripes over the
 core (the block's supply pins, where the chip's TopMetal2 straps land) and Metal5 horizontal
