@@ -135,10 +135,12 @@ set corner_cap_scale {slow 1.12 fast 0.88}
 set route_repair_rounds 3
 set route_repair_slew_margin 40
 set route_repair_cap_margin 30
-# A base keeps 0.27 ns of setup at the slow corner for the flight ECO's slew buffers (specification,
-# section Timing), and the flow reads port paths up to 0.053 ns better than sign-off, which picks
-# the port budgets' reference register at its own corner; the repair aims at the sum. At 0.1 ns the
-# 150 MHz base of rel3 kept only +0.173 ns at sign-off, on msg_tready to the packer.
+# A base keeps 0.27 ns of setup at the slow corner for the slew buffers of the flight ECO
+# (specification, section Timing), and the flow reads port paths up to 0.053 ns better than
+# sign-off, which picks the reference register of the port budgets at its own corner; the repair
+# aims at the sum. At 0.1 ns the 150 MHz base of rel3 kept only +0.173 ns at sign-off, on
+# msg_tready to the packer. No apostrophe in this file: its sections go into the stage hashes
+# inside single quotes.
 set route_repair_setup_margin 0.33
 set route_detour_buffer sg13g2_buf_16
 # Repair rounds read slews on extracted wires against the limit less this share (percent):
