@@ -51,6 +51,7 @@ gds: $(BUILD)/6_final.gds
 
 # a stamp is rewritten only when its hash changes
 $(BUILD)/stamps/%: flow-stamps
+	@test -n '$($(shell echo $* | tr a-z A-Z)_HASH)' || { echo "no hash for stage $*: its inputs could not be read"; exit 1; }
 	@mkdir -p $(@D)
 	@echo '$($(shell echo $* | tr a-z A-Z)_HASH)' | cmp -s - $@ || echo '$($(shell echo $* | tr a-z A-Z)_HASH)' > $@
 
