@@ -156,6 +156,13 @@ rel2      87d1534   release run: make signoff from detailed routing on;     150 
                                                                           own clock skew 0.610 to
                                                                           0.684 ns fails
 ci-13     0ebcb35   .ci/run in a clean clone, empty HOME, 8 threads       passes, about 9 minutes
+rel3      f1a3d12   make signoff --record from an empty build folder,     all four SIGNOFF PASS; setup
+          to        continued at a5c7709, 198aba0, 129b325 from the       +0.482 / +0.173 ns (134.4 /
+          dc774eb   first changed stage; 134.4 MHz sign-off again at      150 MHz base); skew 0.414 /
+                    dc774eb (pending rows removed)                        0.433 ns; 150 MHz base under
+                                                                          the 0.27 ns flight margin
+release-  dc774eb   signoff run --release on the four databases of rel3   SIGNOFF PASS on all four,
+rel3                                                                      record compared
 ========  ========  ====================================================  ==============================
 
 Records: runs/grade-150.rst, runs/release-1.2.rst.
