@@ -38,11 +38,13 @@ The flight ECO's slew buffers are the cells that it adds on paths that may carry
 delay their nets by 0.18 to 0.26 ns at the slow corner (20 buffers at 150 MHz, 1 at 134.4 MHz,
 runs/grade-150.rst), less what the lighter load saves the driver. A base therefore keeps at
 least 0.27 ns of setup at the slow corner for the flight change, the largest of those delays
-rounded up. Both 1.2 bases keep more (+0.344 ns at 134.4 MHz and +0.362 ns at 150 MHz, sign-off's
-figures). The flow's own route repair aims at 0.1 ns, so a base closed between 0.1 and 0.27 ns
-would depend on the ECO's sizing step: after hold repair, the ECO sizes cells up whenever the slow
-corner's setup falls below 0.02 ns, the agreement between its timing and sign-off's, inside the
-change budget and without new wires.
+rounded up. The route repair after detailed routing aims at 0.33 ns, that margin plus the gap of
+up to 0.053 ns by which the flow reads port paths better than sign-off. In the release run
+(``rel4``) the bases keep +0.482 ns (134.4 MHz) and +0.294 ns (150 MHz) at sign-off; the first
+150 MHz base of release 1.2 with the repair at 0.1 ns (``rel3``) kept only +0.173 ns, on
+``msg_tready``. A base closed under the margin would rest on the ECO's sizing step: after hold
+repair, the ECO sizes cells up whenever the slow corner's setup falls below 0.02 ns, the agreement
+between its timing and sign-off's, inside the change budget and without new wires.
 
 The tables are generated from the sign-off reports named in them and the flow's hold report by
 ``scripts/revision_tables.py``, with the core-net transitions of ``make core-slew``. Setup is
@@ -51,8 +53,8 @@ removal. The core-net transition is the worst on any net inside the block at tha
 corner, against the constraints' max transition. The Liberty column gives the pin nearest its own
 Liberty limit, which is a macro input where that limit is below the constraint.
 
-The tables below are those of release 1.1. The release 1.2 figures of all four revisions are in
-the README and in the record of run ``rel2``, because ``make core-slew``, which the tables need,
-did not run on the 1.2 databases.
+The tables below are those of release 1.2, both grades and both revisions, from the sign-off
+runs of ``rel4`` with ``--record``. Release 1.1's tables are in the history of this file (commit
+25ce0bc).
 
 .. include:: revision_tables.rst

@@ -104,7 +104,8 @@ flight11  8f3ccdf   full sign-off of eco-12                               timing
                                                                           starts with a digit
 views-    8f3ccdf   views of route-6 and eco-12, grid of route-6          base passes; flight netlists
 base-2,                                                                   fail to read (same name);
--flight-2,                                                                grid kept, 0.134% block drop
+views-                                                                    grid kept, 0.134% block drop
+flight-2
 grid-2
 ci-11     c7658fc   .ci/run in a clean clone, empty HOME, cores 8-14      passes, 9 minutes 
 base11-3  c7658fc   clean make signoff beside the locked files, empty     SIGNOFF PASS, 29 pass, with
@@ -118,10 +119,12 @@ flight11  c7658fc   same run: flight ECO and its sign-off                 SIGNOF
                                                                           both (106 minutes in all)
 views-    c7658fc   views of base11-3 and flight11-2 on core 14           all 60 checks pass on each
 base-3,
--flight-3
+views-
+flight-3
 release-  25ce0bc   signoff run --release on the databases of base11-3    SIGNOFF PASS on both, nothing
 base-2,             and flight11-2 (runs/release-1.1.rst)                 open, record compared
--flight-2
+release-
+flight-2
 ========  ========  ====================================================  ==============================
 
 Records: runs/route-1.1.rst, runs/power-1.1.rst, runs/eco-clock.rst, runs/hold-gap.rst,
@@ -149,7 +152,7 @@ rel1      87d1534,  both grades from an empty build folder, flights,      150 MH
           ef63b69   sign-off of four configurations                       134.4 MHz fails capacitance at
                                                                           one SRAM output (64.07 fF);
                                                                           stopped
-rel2      87d1534   release run: make signoff from detailed routing on;     150 MHz: SIGNOFF PASS, base
+rel2      87d1534   release run: make signoff from detailed routing on;   150 MHz: SIGNOFF PASS, base
           to        sign-off runs base12, flight12, base150,              +0.362 / +0.015 ns, 64.52 mW;
           38626a8   flight150 with --record                               flight 22 / 7 / 6 cells;
                                                                           134.4 MHz: OPEN (64.07 fF);
@@ -163,6 +166,15 @@ rel3      f1a3d12   make signoff --record from an empty build folder,     all fo
                                                                           the 0.27 ns flight margin
 release-  dc774eb   signoff run --release on the four databases of rel3   SIGNOFF PASS on all four,
 rel3                                                                      record compared
+rel4      7687e01   make signoff --record from detailed routing on, on    all four SIGNOFF PASS (sign-off
+                    rel3's global-route databases; route repair aims at   runs rel4-base134,
+                    0.33 ns of setup                                      rel4-flight134, rel4-base150,
+                                                                          rel4-flight150); setup +0.482
+                                                                          / +0.294 ns (bases); own
+                                                                          checks pass
+release-  7687e01   signoff run --release on the four databases of rel4   SIGNOFF PASS on all four, record
+                                                                          compared (30, 31, 30, 31)
+rel4
 ========  ========  ====================================================  ==============================
 
 Records: runs/grade-150.rst, runs/release-1.2.rst.

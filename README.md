@@ -20,44 +20,43 @@ grades). **Release 1.0 is commit 22eaa1a** (runs/release-1.rst) and **release 1.
 25ce0bc** (runs/release-1.1.rst), both at 134.4 MHz.
 
 Release 1.2 adds the 150 MHz grade and builds the 134.4 MHz grade again with the corrected flow.
-`make signoff` of run `rel2` (commit 38626a8) built both grades and both revisions from detailed
-routing on, on the global-route databases of `rel1`, which had built them from an empty build
-folder at 87d1534 with the same flow scripts up to that stage (runs/release-1.2.rst).
-**The 150 MHz grade is signed off in both revisions**: SIGNOFF PASS with `--record`, 29 checks
-(base, `base150`) and 30 (flight, `flight150`). **The rebuilt 134.4 MHz grade is not signed off**:
-SIGNOFF OPEN in both revisions (`base12`, `flight12`), with only `electrical` open, for one SRAM
-output at 64.07 fF against its 64 fF limit (tb/pending). Its release 1.1 revisions (commit
-25ce0bc) remain the signed-off 134.4 MHz delivery. The own clock report fails in all four
-revisions on register skew (0.610 to 0.684 ns against 0.6 ns), which is open too. No `--release`
-run was made, because `signoff` refuses `--release` with `--record` and the separate runs did not
-fit in this session.
+**Both grades are signed off in both revisions**: SIGNOFF PASS with `--record` on all four
+configurations in the release run `rel4` (commit 7687e01), and SIGNOFF PASS with `--release` on
+the same databases, beside the locked files (runs/release-1.2.rst). Every own check passed on each
+revision. `rel4` built both grades from detailed routing on, on the global-route databases of
+`rel3`, which had started from an empty build folder at f1a3d12 and reached them with the same
+flow scripts; its 134.4 MHz routed database came out bit for bit as in `rel3`. The earlier run
+`rel3` also passed everywhere, but its 150 MHz base kept only +0.173 ns of setup against the
+0.27 ns that the specification keeps for the flight.
 
 | target | limit | 134.4 MHz base | 134.4 MHz flight | 150 MHz base | 150 MHz flight |
 |---|---|---|---|---|---|
-| setup, `clk` slow / typ / fast (`func`) | WNS >= 0 (7.440 / 6.667 ns) | +0.334 / +1.590 / +2.281 ns | +0.334 / +1.590 / +2.281 ns | +0.362 / +1.385 / +1.863 ns | +0.362 / +1.388 / +1.865 ns |
-| hold, slow / typ / fast (`func`) | WNS >= 0 at 0.04 ns (base), 0.06 ns (flight) | +0.163 / +0.100 / +0.050 ns | +0.143 / +0.080 / +0.030 ns | +0.124 / +0.062 / +0.015 ns | +0.123 / +0.070 / +0.018 ns |
-| max transition, capacitance, fanout | constraints and Liberty | **1 pin over**: SRAM output 64.07 of 64 fF (open) | **same pin** (open) | no pin over | no pin over |
-| transition, pin nearest its limit (sign-off) | 1.2 ns (base), 0.8 ns (flight) | an SRAM input, 0.417 of 0.595 ns (core nets not measured, see open items) | 0.726 of 0.8 ns (sign-off, `u_packer/_1141_/B`) | 1.172 of 1.2 ns (sign-off, `g_engine_2.u_engine_2/_440_/B`) | 0.732 of 0.8 ns (sign-off, `u_packer/_1250_/B`) |
-| workload power (sign-off) | <= 60.0 mW (134.4), <= 67.0 mW (150) | 57.99 mW | 57.99 mW | 64.52 mW | 64.52 mW |
+| setup, `clk` slow / typ / fast (`func`) | WNS >= 0 (7.440 / 6.667 ns); base keeps 0.27 ns for the flight | +0.482 / +1.868 / +2.461 ns | +0.489 / +1.868 / +2.461 ns | +0.294 / +1.301 / +1.804 ns | +0.294 / +1.301 / +1.805 ns |
+| hold, slow / typ / fast (`func`) | WNS >= 0 at 0.04 ns (base), 0.06 ns (flight) | +0.144 / +0.087 / +0.046 ns | +0.124 / +0.067 / +0.026 ns | +0.119 / +0.060 / +0.018 ns | +0.118 / +0.061 / +0.006 ns |
+| max transition, capacitance, fanout | constraints and Liberty | no pin over | no pin over | no pin over | no pin over |
+| worst core-net transition (`make core-slew`) | 1.2 ns (base), 0.8 ns (flight) | 0.931 ns | 0.743 ns | 1.014 ns | 0.722 ns |
+| workload power (sign-off) | <= 60.0 mW (134.4), <= 67.0 mW (150) | 58.16 mW | 58.15 mW | 64.84 mW | 64.84 mW |
 | bursts per second | >= 58,000 (134.4), >= 64,800 (150) | 60,264 | same RTL | 67,251 | same RTL |
 | last sample to `msg_tlast`, turnaround | <= 6,600, <= 6,900 cycles | 6,439, 6,696 | same RTL | 6,439, 6,696 | same RTL |
-| flight change | <= 4% added or resized, <= 2% moved | n/a | 1 added, 0 resized, 0 moved of 47,756 | n/a | 22 added, 7 resized, 6 moved of 47,530 |
-| equivalence, frozen parts, clock wires | proved, pass, the base's wires | n/a | pass; 0 of 1,083 clock nets differ | n/a | pass; 0 of 1,077 clock nets differ |
+| flight change | <= 4% added or resized, <= 2% moved | n/a | 2 added, 2 resized, 2 moved | n/a | 11 added, 0 resized, 0 moved |
+| equivalence, frozen parts, clock wires | proved, pass, the base's wires | n/a | pass; 0 of 1,139 clock nets differ | n/a | pass; 0 of 1,157 clock nets differ |
 | die, outline | 1.5:1; die <= 3,144,000 / 3,046,000 um2 | 2,137.44 x 1,425.06 um, 3,045,980 um2 | same | same die (set), 3,045,980 um2 | same |
 | LEF abstract against the other grade | equal (`make check-abstract`) | reference | same as base | 10 of 10 items equal | same as base |
 | starting utilization | 52% (+-1) | 51.93% | same | 51.93% | same |
-| cells | about 30,000 (estimate) | 43,703 synthesized, 47,756 placed | 47,757 | 43,703 synthesized, 47,530 placed | 47,562 |
-| insertion, register skew, slow (`make clock-report`) | <= 3.0 ns, <= 0.6 ns | 2.052 ns, **0.610 ns** (open) | 2.052 ns, **0.610 ns** | 2.180 ns, **0.671 ns** (open) | 2.182 ns, **0.684 ns** |
-| macro clock lead, slow | 0.4 to 0.6 ns (plan) | 0.458 to 0.568 ns | same tree | 0.501 to 0.597 ns | same tree |
-| hold buffers | < 10% of cell area | 0.65% (291) | 0.65% (291) | 0.74% (329) | 0.74% (331) |
+| cells | about 30,000 (estimate) | 43,703 synthesized, 47,811 placed | 47,813 | 43,703 synthesized, 47,699 placed | 47,710 |
+| insertion, register skew, slow (`make clock-report`) | <= 3.0 ns, <= 0.6 ns | 2.109 ns, 0.414 ns | 2.109 ns, 0.414 ns | 2.181 ns, 0.428 ns | 2.182 ns, 0.429 ns |
+| macro clock lead, slow | 0.4 to 0.6 ns (plan) | 0.453 to 0.569 ns | same tree | 0.445 to 0.559 ns | 0.444 to 0.559 ns |
+| hold buffers | < 10% of cell area | 0.64% (283) | 0.64% (283) | 0.90% (402) | 0.90% (404) |
 | DRC, LVS, antennas, routing | clean | 0 DRC, pass | pass | 0 DRC, pass | pass |
-| static IR drop | <= 3% per rail | 0.076% | 0.076% | 0.093% | 0.093% |
+| static IR drop | <= 3% per rail | 0.075% | 0.075% | 0.112% | 0.112% |
 | gate simulation, equivalence, RTL match, coverage | pass; 90% | pass | pass | pass | pass |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same RTL | 29 of 30, 19 of 20 | same RTL |
 | scan shift, four-state reset | nine chains; no unknown | pass, pass | pass | pass, pass | pass |
+| sign-off, `--record` / `--release` | SIGNOFF PASS | PASS / PASS (30) | PASS / PASS (31) | PASS / PASS (30) | PASS / PASS (31) |
 
-Runs: the sign-off runs `base12`, `flight12`, `base150` and `flight150` of one `make signoff`
-(runs/runs.rst, runs/release-1.2.rst). Release 1.1 had, at 134.4 MHz, setup +0.546 / +0.543 ns,
+Runs: the sign-off runs of `rel4` with `--record` and with `--release` (runs/runs.rst,
+runs/release-1.2.rst, runs/signoff.csv); core-net transitions by `make core-slew` on those
+extractions (doc/revision_tables.rst). Release 1.1 had, at 134.4 MHz, setup +0.546 / +0.543 ns,
 hold +0.056 / +0.036 ns, worst core-net transition 1.165 / 0.787 ns and 58.11 / 58.12 mW (base /
 flight, base11-3 and flight11-2).
 
@@ -87,39 +86,61 @@ and the SRAM reads (+0.138 ns) fit, so the grade keeps the RTL, frozen at 9623e1
 - **The flight ECO** sizes cells up for setup after hold repair when the slow corner falls below
   0.02 ns, and its legalization blocks five tracks either side of a cell that lands under a
   clock wire.
-- **The flight ECO leaves every cell on a clock net alone.** It upsized registers for slew in the
-  first 150 MHz flight, which left three clock nets open against the kept clock wires; their nets
-  are now buffered instead.
-- **Detailed routing repeats its repair round** when any slew or capacitance check slack is
-  negative, since the tool's violation count forgave the 64.07 fF miss. On the 134.4 MHz base the
-  extra round did not remove it (open).
+- **The flight ECO keeps every cell on a clock net at its base size.** It upsized registers for
+  slew in the first 150 MHz flight, which left three clock nets open against the kept clock wires.
+  The slew repair may now work around such cells, and any that it resized takes its base size
+  back (a dont_touch stopped the repair in `rel3`).
+- **The clock tree is trimmed to a skew window.** The rebuilt trees of `rel2` missed the 0.6 ns
+  skew (0.610 and 0.671 ns): a gated subtree sat a stage deep, and the global-route estimate read
+  one engine's Metal5 branch 0.24 to 0.37 ns early. After the branches are balanced, subtrees whose
+  earliest register is more than 0.35 ns before the latest get delay stages; each route round but
+  the last measures skew and macro lead on the extracted wires, trims again to 0.45 ns and leads
+  the macros again. `rel4`: skew 0.414 / 0.428 ns, macro lead 0.453 to 0.569 / 0.445 to 0.559 ns.
+- **No net is left open by the route rounds.** Clock stages added before the incremental global
+  route had no guides, and ten clock nets of each `rel3` base had no wires, which only the
+  flights' clock wire check caught. The incremental route now opens first, and routing fails on
+  any net with more than one pin and no wires.
+- **Slews after routing are judged on extracted wires, 5% inside the limit.** The repair's margin
+  acts only on the nets that it changes, so nets that it leaves, and SRAM outputs (64.07 fF on
+  `A_DOUT[18]` in `rel2`), are buffered beside their driver. Worst core nets of `rel4`: 0.931
+  and 1.014 of 1.2 ns (bases), 0.743 and 0.722 of 0.8 ns (flights).
+- **The route repair aims at 0.33 ns of setup**: the 0.27 ns flight margin plus the port paths'
+  gap between the flow and sign-off. At 0.1 ns the `rel3` 150 MHz base kept +0.173 ns
+  (`msg_tready` to the packer, whose budget is referenced to the register at the mean clock
+  arrival, which the trims moved later); `rel4` keeps +0.294 ns.
+- **Stage hashes cannot be empty.** A quote in a settings comment emptied a stage's hash in the
+  shell without an error; the stamp rule now fails on it.
 - **`make clock-report` fails** when a macro's clock lead leaves the planned 0.4 to 0.6 ns. Read
   with sign-off's Liberty, the 1.1 tree leads by 0.471 to 0.594 ns; the 0.605 ns of 1.1 came
   from the kit's Liberty.
 
-Power at 150 MHz is 64.52 mW against the 67.0 mW goal, 11.3% over the 134.4 MHz grade's
-57.99 mW, close to the clock ratio (11.6%). The breakdown by part is in runs/release-1.2.rst.
+Power at 150 MHz is 64.84 mW against the 67.0 mW goal, 11.5% over the 134.4 MHz grade's
+58.16 mW, close to the clock ratio (11.6%). The breakdown by part is in runs/release-1.2.rst.
 
 ## Open items and weak points
 
-The list of open items is tb/pending: the locked row `*`, the 134.4 MHz grade's capacitance miss
-in both revisions, and the own clock report's register skew. These are not judged by `signoff`, or are judged only in part:
+The list of open items is tb/pending, which holds only the locked row `*`: nothing that `signoff`
+judges is open in release 1.2. These are not judged by `signoff`, or are judged only in part:
 
-- `make core-slew` stops on the 1.2 databases: its renamed copy of sign-off's extraction leaves
-  one packer driver unannotated (`u_packer/_0879_/Y has loads but no parasitics`), and the class
-  report counts 40 more unannotated drivers than on the 1.1 base. Sign-off's own parasitics check
-  passed. The transitions in the table are therefore sign-off's pin nearest its limit, not the
-  worst core net, and the revision tables of doc/revisions.rst are still those of release 1.1.
-- The worst core-net transition of the 150 MHz base is at least 1.172 of 1.2 ns (sign-off), no
-  better than release 1.1's 1.165 ns: releasing the test enable trees helped the flights (0.726
-  and 0.732 of 0.8 ns, against 0.787 ns) but not the base's thinnest net.
+- `make core-slew` counts apart the cell outputs whose net has no other pin: 40 on the 150 MHz
+  base of `rel2` and on each base of `rel4`, gates whose loads synthesis removed but kept the cells (packer `go_` and `stop_`
+  nets). They drive nothing, so they carry no transition to judge; they cost area and leakage.
 - Port paths are the one place where the flow's timing and sign-off's still differ: by up to
   52.6 ps on setup and 4.4 ps on hold on the 1.1 base, because the flow, with both corners in one
   session, picks another reference register for the port budgets than sign-off does at one corner.
-  Inputs read better in the flow; the route repair's 0.1 ns setup margin covers them.
-- The flow's route repair aims at 0.1 ns of setup, while the flight margin derived from the slew
-  buffers is 0.27 ns. Both 1.2 bases keep more than that, but a base closed between the two would
-  rest on the ECO's sizing step.
+  The route repair's 0.33 ns setup margin covers that gap on top of the flight margin.
+- No single `make signoff` of release 1.2 ran from an empty build folder at one commit. `rel3`
+  started empty at f1a3d12 and went on at three later commits from the first stage whose inputs'
+  content had changed, and `rel4` took `rel3`'s stages up to global routing, whose inputs it did
+  not change. In `rel3` the 134.4 MHz sign-off ran again by hand once the pending rows were
+  removed. A whole run from an empty folder was not made after the last of these changes.
+- The last route round repairs nothing: it measures and stops. The 150 MHz base of `rel4` left it
+  at +0.294 ns of setup in the flow, under the repair's 0.33 ns aim, though over the 0.27 ns
+  flight margin at sign-off (+0.294 ns).
+- A port budget is referenced to the register at the mean clock arrival, so every trim that moves
+  the mean later takes setup from the input ports and gives it to the outputs; `msg_tready` was the
+  150 MHz grade's worst path in `rel3` for that reason (+0.173 ns; +0.373 ns in `rel4`, where the
+  soft output is the worst at +0.294 ns).
 - The flight ECO cannot upsize a register or a clock buffer, since the clock wires are kept; their
   nets are buffered instead.
 - Mutants 12 (demod A's bit mask held at 1) and 107 (the check's `start` term) survive and are
@@ -130,8 +151,8 @@ in both revisions, and the own clock report's register skew. These are not judge
 - `equiv` and `rtl` compare the functional mode; shift rests on the scan shift simulation, which
   checks the chains' connection and order, not their timing.
 - DRC ran without the density rules; the chip fills (doc/integration.rst).
-- Only the base revisions' LEF views were built in the release run, for `make check-abstract`;
-  the other views of release 1.2 and `make check-views` were not run, so the integration notes'
+- Only the base revisions' views were built in the release run (for `make check-abstract`); the
+  flights' views and `make check-views` were not run in release 1.2, so the integration notes'
   view figures are those of release 1.1 (views-base-3, views-flight-3), made with the kit's
   Liberty.
 - The shift mode's flow-against-sign-off gap and the typical corner's were not measured.
