@@ -8,7 +8,9 @@ passes leaves on a 32-bit AXI4-Stream. An APB3 port sets the iteration cap and r
 The block is built on IHP SG13G2 as one hardened level with 15 SRAM macros, in a 134.4 MHz and a
 150 MHz speed grade of the same RTL and outline.
 
-![routed layout](runs/routed.png)
+![routed layout, 134.4 MHz base of rel4](runs/routed.png)
+
+The 150 MHz base of the same run: runs/routed-150.png.
 
 ## Targets and measured figures
 
