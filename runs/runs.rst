@@ -175,6 +175,7 @@ rel4      7687e01   make signoff --record from detailed routing on, on    all fo
 release-  7687e01   signoff run --release on the four databases of rel4   SIGNOFF PASS on all four, record
                                                                           compared (30, 31, 30, 31)
 rel4
+ci-14     2036d7a   .ci/run in a clean clone, empty HOME, cores 0-7       passes, about 10 minutes
 ========  ========  ====================================================  ==============================
 
 Records: runs/grade-150.rst, runs/release-1.2.rst.
