@@ -241,8 +241,8 @@ both grades in release 1.2. The runs named are in runs/runs.rst.
      - The 1.1 base was timed at 6.667 ns on sign-off's extraction and its endpoints sorted by
        class (specification, section Timing). Four endpoints miss, none of them in the soft
        output or the recursions, so the RTL stays. The flow reads sign-off's Liberty (F1).
-     - ``t11`` and the class tables in runs/grade-150.rst; the release run ``rel4`` (class table
-       in runs/release-1.2.rst, 150 MHz base setup +0.294 ns).
+     - ``t11`` and the class tables in runs/grade-150.rst; the release runs ``rel4`` (class table
+       in runs/release-1.2.rst) and ``rel5`` (150 MHz base setup +0.294 ns in both).
    * - G2
      - ``msg_tready`` (3.7 ns in) passed up to nine gates to the packer's bookkeeping registers,
        about +0.11 ns at 6.667 ns before derating.
@@ -251,7 +251,7 @@ both grades in release 1.2. The runs named are in runs/runs.rst.
        the port passes one mux level to each register it loads. Its timing report shows that no
        registered copy is needed.
      - Class tables of ``rel1`` (``msg_tready`` +0.497 ns) and ``rel4`` (+0.373 ns); the
-       grade's sign-off runs of ``rel4`` pass.
+       grade's sign-off runs of ``rel4`` and ``rel5`` pass.
    * - G3
      - The ECO repairs slew and hold only, and its check fails on negative setup, so a base closed
        near zero leaves the flight no room.
@@ -263,14 +263,14 @@ both grades in release 1.2. The runs named are in runs/runs.rst.
        after hold repair, inside its 4%, and never resizes a cell on a clock net.
      - ``rel3``: the 150 MHz base signed off at +0.173 ns, under the 0.27 ns, because the route
        repair aimed at 0.1 ns; it now aims at 0.33 ns (the margin plus the port paths' gap between
-       the flow and sign-off). ``rel4``: 150 MHz base +0.294 ns, flight +0.294 ns with
+       the flow and sign-off). ``rel4`` and ``rel5``: 150 MHz base +0.294 ns, flight +0.294 ns with
        11 / 0 / 0 cells added, resized, moved; the sizing step seen to act in ``ecotest``.
    * - G4
      - 58.11 mW scales to 64.9 mW at 150 MHz, 2.1 mW under the 67.0 mW goal.
      - moderate
      - The grade keeps 1.1's clock tree and bank gates; power is reported by part after each
        closure run.
-     - ``rel4``: 150 MHz base 64.84 mW, flight 64.84 mW; breakdown by part in
+     - ``rel4`` and ``rel5``: 150 MHz base 64.84 mW, flight 64.84 mW; breakdown by part in
        runs/release-1.2.rst.
    * - G5
      - The flow derived the outline from the synthesized area, so any growth would move the die up
@@ -280,7 +280,7 @@ both grades in release 1.2. The runs named are in runs/runs.rst.
        check-abstract`` compares the grade's LEF abstract with the 134.4 MHz grade's and was seen
        to fail on a moved pin.
      - ``make check-floorplan`` (51.93%) and ``make check-abstract`` (10 of 10 items) in ``rel2``,
-       ``rel3`` and ``rel4``; the check failed in ``rel2`` with ``ABSTRACT_BREAK=msg_tready``.
+       ``rel3``, ``rel4`` and ``rel5``; the check failed in ``rel2`` with ``ABSTRACT_BREAK=msg_tready``.
    * - F1
      - The flow and the hand-off views read setup 0.22 ns and hold 22 to 33 ps worse than
        sign-off on the same layout.
@@ -301,7 +301,7 @@ both grades in release 1.2. The runs named are in runs/runs.rst.
      - In ``rel2`` the 150 MHz base still kept a net at 1.172 of 1.2 ns, which the repair had
        counted as under the limit on its estimate. The route rounds now count slews on extracted
        wires 5% inside the limit and buffer what is left (specification, section 150 MHz grade). ``make
-       core-slew`` on the ``rel4`` sign-off extractions: worst core net 0.931 and 1.014 of
+       core-slew`` on the ``rel5`` sign-off extractions: worst core net 0.931 and 1.014 of
        1.2 ns (bases), 0.743 and 0.722 of 0.8 ns (flights); doc/revision_tables.rst.
    * - F3
      - One macro led the registers by 0.605 ns against the planned 0.4 to 0.6 ns, and the clock
@@ -312,7 +312,7 @@ both grades in release 1.2. The runs named are in runs/runs.rst.
        from the read and write budgets at 6.667 ns (0.374 to 0.640 ns on the 1.1 base), which
        contains 0.4 to 0.6 ns. The clock report now fails outside the plan's range, and was seen
        to fail on the 1.1 base with ``MACRO_LEAD="0.5 0.6"``.
-     - ``make clock-report`` on each revision of ``rel4``: skew 0.414 and 0.428 ns, macro lead
+     - ``make clock-report`` on each revision of ``rel4`` and ``rel5``: skew 0.414 and 0.428 ns, macro lead
        0.453 to 0.569 and 0.445 to 0.559 ns (134.4 and 150 MHz). In ``rel2`` the rebuilt trees missed the skew
        (0.610 and 0.671 ns), and in the first ``rel3`` base the lead (0.524 to 0.630 ns); both were
        fixed in the flow (specification, section Floorplan), see runs/release-1.2.rst.

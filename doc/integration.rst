@@ -424,3 +424,15 @@ the sample input and 2.97 ns before the message output, so the neighbours see th
 at 134.4 MHz. The block's clock insertion and the macros' clock lead differ slightly between the
 grades' layouts, and each grade's Liberty carries its own.
 
+
+The views of release 1.2 were built and checked for all four revisions in the release run
+(``rel5``, runs/release-1.2.rst, section Views of rel5). The four LEF files are the same file byte
+for byte. Each revision passed 57 of the 60 checks of ``make check-views``: the Liberty models
+match the full netlist within 0.5 ps at each corner, the hand-off constraints reproduce every port
+and design slack within 1 ps, and both netlists link with the database's connections. Each
+**failed SPEF coverage** at every corner: 40 of the packer's gates drive nets that nothing reads
+and that therefore have no wire, so the SPEF does not annotate them, and the check allows that
+only for the 33 inputs that nothing reads. OpenSTA, read with these views as the check reads
+them, reports the 40 as unannotated drivers; their nets have no load, so no timed path passes
+them. The slack figures
+timed with views earlier in this note are release 1.1's.

@@ -39,8 +39,8 @@ delay their nets by 0.18 to 0.26 ns at the slow corner (20 buffers at 150 MHz, 1
 runs/grade-150.rst), less what the lighter load saves the driver. A base therefore keeps at
 least 0.27 ns of setup at the slow corner for the flight change, the largest of those delays
 rounded up. The route repair after detailed routing aims at 0.33 ns, that margin plus the gap of
-up to 0.053 ns by which the flow reads port paths better than sign-off. In the release run
-(``rel4``) the bases keep +0.482 ns (134.4 MHz) and +0.294 ns (150 MHz) at sign-off; the first
+up to 0.053 ns by which the flow reads port paths better than sign-off. In the release runs
+(``rel4``, and ``rel5`` from an empty build folder with the same figures) the bases keep +0.482 ns (134.4 MHz) and +0.294 ns (150 MHz) at sign-off; the first
 150 MHz base of release 1.2 with the repair at 0.1 ns (``rel3``) kept only +0.173 ns, on
 ``msg_tready``. A base closed under the margin would rest on the ECO's sizing step: after hold
 repair, the ECO sizes cells up whenever the slow corner's setup falls below 0.02 ns, the agreement
@@ -54,7 +54,7 @@ corner, against the constraints' max transition. The Liberty column gives the pi
 Liberty limit, which is a macro input where that limit is below the constraint.
 
 The tables below are those of release 1.2, both grades and both revisions, from the sign-off
-runs of ``rel4`` with ``--record``. Release 1.1's tables are in the history of this file (commit
+runs of ``rel5`` with ``--record`` (commit f4f75a5). Release 1.1's tables are in the history of this file (commit
 25ce0bc).
 
 .. include:: revision_tables.rst

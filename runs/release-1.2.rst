@@ -1,7 +1,82 @@
-rel4: release 1.2, both grades
-==============================
+rel5: release 1.2 from an empty build folder
+============================================
 
-``rel4`` is the release run of 1.2. It ran ``make signoff SIGNOFF_FLAGS=--record`` at commit
+``rel5`` is the release run of 1.2. It ran in a fresh clone of commit f4f75a5 with an empty build
+folder, as one command (8 threads for each grade's flow, on CPUs 0-7 and 7-14, and 4 for each
+sign-off run)::
+
+   make signoff SIGNOFF_FLAGS=--record
+
+It synthesized, placed, routed and closed both grades and their flights, ran the four sign-off
+runs with ``--record``, the own checks of every revision, the base views and ``make
+check-abstract``, and ended without an error in 2 h 12 min (the grades 1 h 14 min, the sign-off
+runs 41 min, the rest 18 min). As each ``--record`` run ended, its configuration ran
+``signoff run --release`` on the same databases, beside the locked files, into a folder of its own
+(17 to 24 minutes each)::
+
+   signoff run signoff/CONFIG.toml --release -j 4 --out build/signoff-release/CONFIG
+
+``make core-slew`` then timed the worst core nets on each ``--record`` run's extraction, and
+``make views check-views REVISION="base flight"`` built and checked the views of all four
+revisions (section Views of rel5 below). runs/rel5-excerpt.txt holds the verdict lines of these
+logs.
+
+======================  ==================  ==================  ==================  ==================
+Result                  134.4 MHz base      134.4 MHz flight    150 MHz base        150 MHz flight
+======================  ==================  ==================  ==================  ==================
+``--record``            PASS (29)           PASS (30)           PASS (29)           PASS (30)
+``--release``           PASS (30)           PASS (31)           PASS (30)           PASS (31)
+own checks              all pass            all pass            all pass            all pass
+sign-off run name       ``rel5-base134``    ``rel5-flight134``  ``rel5-base150``    ``rel5-flight150``
+======================  ==================  ==================  ==================  ==================
+
+``rel5`` repeated ``rel4`` (below) exactly. The gate netlists (``6_final.v``) and routed DEFs of
+all four revisions equal ``rel4``'s byte for byte (``cmp``), and so do the 150 MHz databases. The
+134.4 MHz databases differ in their bytes from the global-route stage on, though the instances,
+their places, the route guides and the wires read back from them by odb are the same, line for
+line, and the DEF written from them is the same. The GDS files differ only in the time stamps of
+their records: KLayout's ``strmcmp`` found each of the four equal to ``rel4``'s object for object
+(exit status 0), and it does report a difference, between a base and its flight (exit status 1).
+The sign-off reports (``report.json``) of all eight runs equal ``rel4``'s in every figure and item;
+only file paths, run times and the input hashes of the GDS files and the 134.4 MHz databases
+differ. The flow's route rounds, the own checks' output and the tables of ``make core-slew`` are
+those of ``rel4`` to the last digit printed, so every figure of the ``rel4`` section below is also
+``rel5``'s, and the revision tables name ``rel5``.
+
+Views of rel5
+-------------
+
+After the release runs, the views of all four revisions were built and checked in the same
+folder (4 threads each grade; the bases' views were already built by ``make signoff``)::
+
+   make views check-views REVISION="base flight" CONFIG=aisd VIEWS_CPUS=0-6 VIEWS_THREADS=4
+   make views check-views REVISION="base flight" CONFIG=aisd_150 VIEWS_CPUS=7-13 VIEWS_THREADS=4
+
+Each revision passed 57 of its 60 checks and **failed SPEF coverage at each corner**, so ``make
+check-views`` failed on all four (``base view checks failed: spef``, ``flight view checks failed:
+spef``)::
+
+   FAIL slow_coverage            40 drivers unannotated {u_packer\/_0879_/Y} {u_packer\/_0880_/Y} {u_packer\/_0886_/Y} ...
+
+The 40 drivers are the packer's gates whose outputs reach nothing (the ``go_`` and ``stop_`` next
+states, which synthesis kept as cells after their loads were removed; the README's open items).
+Their nets have no wire, so the SPEF has nothing to annotate; the check allows that only for the 33
+inputs that nothing reads. The nets are those that release 1.2's packer change keeps; release 1.1's
+views passed this check (views-base-3, views-flight-3). The check stays as it is and the miss is
+listed open; removing the gates changes the netlist and needs a new run of both grades.
+
+Every other check passed on all four revisions: the GDS equals the flow's, the LEF matches the
+database, both netlists link with every pin connection equal to the database's, every SPEF has
+the right unit and design and reads without a warning, the Liberty models match the full netlist
+within 0.5 ps at each corner (190 port and clock pairs), and the hand-off constraints reproduce
+all 346 port and design slacks of each mode within 1 ps. The LEF files of the four revisions
+are equal byte for byte (``cmp``).
+
+
+rel4: the run before, from detailed routing on
+==============================================
+
+``rel4`` ran ``make signoff SIGNOFF_FLAGS=--record`` at commit
 7687e01 (8 threads for each grade's flow, 4 for each sign-off run) in a build folder that held
 ``rel3``'s stage databases up to global routing; the content hashes of those stages were
 unchanged, so the run began at detailed routing. The only change from ``rel3``'s flow is the route

@@ -176,6 +176,17 @@ release-  7687e01   signoff run --release on the four databases of rel4   SIGNOF
                                                                           compared (30, 31, 30, 31)
 rel4
 ci-14     2036d7a   .ci/run in a clean clone, empty HOME, cores 0-7       passes, about 10 minutes
+rel5      f4f75a5   make signoff --record from a fresh clone with an      all four SIGNOFF PASS (sign-off
+                    empty build folder, 8 flow threads a grade, 4 a       runs rel5-base134,
+                    sign-off run; 2 h 12 min                              rel5-flight134, rel5-base150,
+                                                                          rel5-flight150); netlists and
+                                                                          DEFs equal rel4's, same figures;
+                                                                          own checks pass
+release-  f4f75a5   signoff run --release on the four databases of rel5   SIGNOFF PASS on all four, record
+rel5                                                                      compared (30, 31, 30, 31)
+views-    f4f75a5   make views check-views of all four revisions of       check-views FAILS on each: SPEF
+rel5                rel5                                                  coverage, 40 packer gates that
+                                                                          drive nothing; 57 of 60 pass
 ========  ========  ====================================================  ==============================
 
 Records: runs/grade-150.rst, runs/release-1.2.rst.

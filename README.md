@@ -22,14 +22,16 @@ grades). **Release 1.0 is commit 22eaa1a** (runs/release-1.rst) and **release 1.
 25ce0bc** (runs/release-1.1.rst), both at 134.4 MHz.
 
 Release 1.2 adds the 150 MHz grade and builds the 134.4 MHz grade again with the corrected flow.
-**Both grades are signed off in both revisions**: SIGNOFF PASS with `--record` on all four
-configurations in the release run `rel4` (commit 7687e01), and SIGNOFF PASS with `--release` on
-the same databases, beside the locked files (runs/release-1.2.rst). Every own check passed on each
-revision. `rel4` built both grades from detailed routing on, on the global-route databases of
-`rel3`, which had started from an empty build folder at f1a3d12 and reached them with the same
-flow scripts; its 134.4 MHz routed database came out bit for bit as in `rel3`. The earlier run
-`rel3` also passed everywhere, but its 150 MHz base kept only +0.173 ns of setup against the
-0.27 ns that the specification keeps for the flight.
+**Both grades are signed off in both revisions**: the release run `rel5` built everything from
+a fresh checkout of commit f4f75a5 with an empty build folder, in one `make signoff
+SIGNOFF_FLAGS=--record` (2 h 12 min, 8 flow threads per grade, 4 per sign-off run): SIGNOFF PASS
+with `--record` on all four configurations and every own check passing on each revision; then
+SIGNOFF PASS with `--release` on the same databases, beside the locked files (runs/release-1.2.rst).
+`rel5` repeated the run before it, `rel4` (commit 7687e01, which started at detailed routing on
+the global-route databases of `rel3`), exactly: the same netlists and routed DEFs byte for byte,
+GDS equal object for object, and every sign-off figure the same. The earlier run `rel3` also
+passed everywhere, but its 150 MHz base kept only +0.173 ns of setup against the 0.27 ns that the
+specification keeps for the flight.
 
 | target | limit | 134.4 MHz base | 134.4 MHz flight | 150 MHz base | 150 MHz flight |
 |---|---|---|---|---|---|
@@ -56,11 +58,11 @@ flow scripts; its 134.4 MHz routed database came out bit for bit as in `rel3`. T
 | scan shift, four-state reset | nine chains; no unknown | pass, pass | pass | pass, pass | pass |
 | sign-off, `--record` / `--release` | SIGNOFF PASS | PASS / PASS (30) | PASS / PASS (31) | PASS / PASS (30) | PASS / PASS (31) |
 
-Runs: the sign-off runs of `rel4` with `--record` and with `--release` (runs/runs.rst,
-runs/release-1.2.rst, runs/signoff.csv); core-net transitions by `make core-slew` on those
-extractions (doc/revision_tables.rst). Release 1.1 had, at 134.4 MHz, setup +0.546 / +0.543 ns,
-hold +0.056 / +0.036 ns, worst core-net transition 1.165 / 0.787 ns and 58.11 / 58.12 mW (base /
-flight, base11-3 and flight11-2).
+Runs: the sign-off runs of `rel5` with `--record` and with `--release` at f4f75a5 (runs/runs.rst,
+runs/release-1.2.rst, runs/signoff.csv), whose figures equal `rel4`'s at 7687e01; core-net
+transitions by `make core-slew` on the `rel5` extractions (doc/revision_tables.rst). Release 1.1
+had, at 134.4 MHz, setup +0.546 / +0.543 ns, hold +0.056 / +0.036 ns, worst core-net transition
+1.165 / 0.787 ns and 58.11 / 58.12 mW (base / flight, base11-3 and flight11-2).
 
 ## Release 1.2: what changed and why
 
@@ -97,19 +99,20 @@ and the SRAM reads (+0.138 ns) fit, so the grade keeps the RTL, frozen at 9623e1
   one engine's Metal5 branch 0.24 to 0.37 ns early. After the branches are balanced, subtrees whose
   earliest register is more than 0.35 ns before the latest get delay stages; each route round but
   the last measures skew and macro lead on the extracted wires, trims again to 0.45 ns and leads
-  the macros again. `rel4`: skew 0.414 / 0.428 ns, macro lead 0.453 to 0.569 / 0.445 to 0.559 ns.
+  the macros again. `rel4` and `rel5`: skew 0.414 / 0.428 ns, macro lead 0.453 to 0.569 / 0.445
+  to 0.559 ns.
 - **No net is left open by the route rounds.** Clock stages added before the incremental global
   route had no guides, and ten clock nets of each `rel3` base had no wires, which only the
   flights' clock wire check caught. The incremental route now opens first, and routing fails on
   any net with more than one pin and no wires.
 - **Slews after routing are judged on extracted wires, 5% inside the limit.** The repair's margin
   acts only on the nets that it changes, so nets that it leaves, and SRAM outputs (64.07 fF on
-  `A_DOUT[18]` in `rel2`), are buffered beside their driver. Worst core nets of `rel4`: 0.931
+  `A_DOUT[18]` in `rel2`), are buffered beside their driver. Worst core nets of `rel5`: 0.931
   and 1.014 of 1.2 ns (bases), 0.743 and 0.722 of 0.8 ns (flights).
 - **The route repair aims at 0.33 ns of setup**: the 0.27 ns flight margin plus the port paths'
   gap between the flow and sign-off. At 0.1 ns the `rel3` 150 MHz base kept +0.173 ns
   (`msg_tready` to the packer, whose budget is referenced to the register at the mean clock
-  arrival, which the trims moved later); `rel4` keeps +0.294 ns.
+  arrival, which the trims moved later); `rel4` and `rel5` keep +0.294 ns.
 - **Stage hashes cannot be empty.** A quote in a settings comment emptied a stage's hash in the
   shell without an error; the stamp rule now fails on it.
 - **`make clock-report` fails** when a macro's clock lead leaves the planned 0.4 to 0.6 ns. Read
@@ -125,18 +128,14 @@ The list of open items is tb/pending, which holds only the locked row `*`: nothi
 judges is open in release 1.2. These are not judged by `signoff`, or are judged only in part:
 
 - `make core-slew` counts apart the cell outputs whose net has no other pin: 40 on the 150 MHz
-  base of `rel2` and on each base of `rel4`, gates whose loads synthesis removed but kept the cells (packer `go_` and `stop_`
-  nets). They drive nothing, so they carry no transition to judge; they cost area and leakage.
+  base of `rel2` and on every revision of `rel4` and `rel5`, gates whose loads synthesis removed
+  but kept the cells (packer `go_` and `stop_` nets). They drive nothing, so they carry no
+  transition to judge; they cost area and leakage, and they fail `make check-views` (below).
 - Port paths are the one place where the flow's timing and sign-off's still differ: by up to
   52.6 ps on setup and 4.4 ps on hold on the 1.1 base, because the flow, with both corners in one
   session, picks another reference register for the port budgets than sign-off does at one corner.
   The route repair's 0.33 ns setup margin covers that gap on top of the flight margin.
-- No single `make signoff` of release 1.2 ran from an empty build folder at one commit. `rel3`
-  started empty at f1a3d12 and went on at three later commits from the first stage whose inputs'
-  content had changed, and `rel4` took `rel3`'s stages up to global routing, whose inputs it did
-  not change. In `rel3` the 134.4 MHz sign-off ran again by hand once the pending rows were
-  removed. A whole run from an empty folder was not made after the last of these changes.
-- The last route round repairs nothing: it measures and stops. The 150 MHz base of `rel4` left it
+- The last route round repairs nothing: it measures and stops. The 150 MHz base of `rel5` left it
   at +0.294 ns of setup in the flow, under the repair's 0.33 ns aim, though over the 0.27 ns
   flight margin at sign-off (+0.294 ns).
 - A port budget is referenced to the register at the mean clock arrival, so every trim that moves
@@ -153,10 +152,13 @@ judges is open in release 1.2. These are not judged by `signoff`, or are judged 
 - `equiv` and `rtl` compare the functional mode; shift rests on the scan shift simulation, which
   checks the chains' connection and order, not their timing.
 - DRC ran without the density rules; the chip fills (doc/integration.rst).
-- Only the base revisions' views were built in the release run (for `make check-abstract`); the
-  flights' views and `make check-views` were not run in release 1.2, so the integration notes'
-  view figures are those of release 1.1 (views-base-3, views-flight-3), made with the kit's
-  Liberty.
+- **`make check-views` fails on all four revisions of `rel5`**, on SPEF coverage at each corner:
+  the 40 packer gates above drive nets with no wire, which the SPEF cannot annotate, and the
+  check allows that only for the 33 inputs that nothing reads. The other 57 of its 60 checks pass
+  on each revision (models within 0.5 ps of the full netlist, hand-off constraints within 1 ps,
+  netlists linking, LEF equal to the database's and the same file in all four). Removing the gates
+  changes the netlist and needs a new run of both grades; it was not made. The integration notes'
+  figures from views (setup and hold with the views) are still those of release 1.1.
 - The shift mode's flow-against-sign-off gap and the typical corner's were not measured.
 - The floorplan's 50% band along each macro pin edge is a hard blockage to the detailed placer,
   so the band is empty after placement.
@@ -195,9 +197,11 @@ against the floorplan and scan targets, and runs `signoff run --early` on the pl
 `make signoff` builds both grades side by side from a clean checkout, each base and its flight
 ECO on 8 threads, runs every sign-off check on the four configurations side by side
 (signoff/aisd.toml, aisd_flight.toml, aisd_150.toml and aisd_150_flight.toml, 4 threads each),
-then the project's own checks on each grade and `make check-abstract`. `make ... CONFIG=aisd_150`
-runs any flow, ECO or check target on the 150 MHz grade (build/aisd_150, build/aisd_150_flight). `signoff` is the sign-off; only its SIGNOFF PASS signs a revision
-off. The own checks judge what it does not: the scan chains, unknowns after reset, the floorplan,
+then the project's own checks on each grade and `make check-abstract`; from an empty build folder
+it took 2 h 12 min on 15 cores (`rel5`). `signoff run signoff/CONFIG.toml --release` then compares
+each configuration with the locked files. `make ... CONFIG=aisd_150` runs any flow, ECO or check
+target on the 150 MHz grade (build/aisd_150, build/aisd_150_flight). `signoff` is the sign-off;
+only its SIGNOFF PASS signs a revision off. The own checks judge what it does not: the scan chains, unknowns after reset, the floorplan,
 clock and hold budgets of the plan, and for the flight the grid, macro places and clock tree
 topology against the base.
 
