@@ -187,6 +187,7 @@ rel5                                                                      compar
 views-    f4f75a5   make views check-views of all four revisions of       check-views FAILS on each: SPEF
 rel5                rel5                                                  coverage, 40 packer gates that
                                                                           drive nothing; 57 of 60 pass
+ci-15     c2c731d   .ci/run in a clean clone, empty HOME, cores 0-7       passes, 9 min 45 s
 ========  ========  ====================================================  ==============================
 
 Records: runs/grade-150.rst, runs/release-1.2.rst.
