@@ -1,5 +1,9 @@
 module aisd #(
+`ifdef AISD_NUM_ENGINES
+  parameter NUM_ENGINES = `AISD_NUM_ENGINES
+`else
   parameter NUM_ENGINES = 3
+`endif
 ) (
   input  wire clk,
   input  wire rst_n,
