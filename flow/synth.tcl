@@ -16,10 +16,14 @@ foreach cell [concat $dont_use_cells $synth_dont_use] { lappend dont_use -dont_u
 read_liberty -lib -ignore_miss_dir -setattr blackbox $slow_lib
 foreach lib $macro_libs { read_liberty -lib -ignore_miss_dir -setattr blackbox $lib }
 
-# design
-foreach file $::env(RTL_FILES) { read_verilog -defer -sv $file }
+# design, with the defines of the design file
+set defines [lmap define $::env(DESIGN_DEFINES) { string cat -D $define }]
+foreach file $::env(RTL_FILES) { read_verilog -defer -sv {*}$defines $file }
+# The top also takes the count as a parameter, as it did before the define, because the order in
+# which modules are derived reaches the mapping of the register block.
 chparam -set NUM_ENGINES $::env(NUM_ENGINES) $design_name
 hierarchy -check -top $design_name
+select -assert-count $::env(NUM_ENGINES) $design_name/t:aisd_engine
 
 # msg_tready selects between the packer's two prepared next states, which are kept as nets so that
 # the port passes a single mux on its way to every register it loads
@@ -49,6 +53,10 @@ close $constraints
 abc -script $::env(FLOW_DIR)/abc.script -liberty $slow_lib {*}$dont_use -constr $build/abc.constr -D $clock_period_ps
 splitnets
 setundef -zero
+
+# The packer's prepared next states needed their keep only through mapping. Where synthesis found
+# a register's function in another form, they now drive nothing, and the sweep removes them.
+setattr -unset keep *aisd_packer*/w:go_* *aisd_packer*/w:stop_*
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf sg13g2_buf_1 A X
