@@ -6,7 +6,7 @@ THREADS ?= 8
 PYTHON ?= python3
 SIGNOFF_THREADS ?= 4
 
-.PHONY: all picture cases cases-check bench ci ci-signoff ci-early grades signoff own-checks own-checks-flight clean
+.PHONY: all picture cases cases-check bench ci ci-signoff ci-derivative ci-early grades signoff own-checks own-checks-flight clean
 
 all: place
 
@@ -31,7 +31,7 @@ XRESET_BREAK ?=
 
 .PHONY: xreset
 xreset:
-	taskset -c $(FLOW_CPUS) scripts/xreset_sim $(if $(XRESET_BREAK),--break)
+	XRESET_CONFIG=$(SIGNOFF_CONFIG) XRESET_WORK=$(BUILD)/xreset taskset -c $(FLOW_CPUS) scripts/xreset_sim $(if $(XRESET_BREAK),--break)
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -41,21 +41,29 @@ ci-signoff:
 ci-early: place
 	signoff run signoff/aisd.toml --early $(BUILD)/5_dpl.odb --out build/signoff/early
 
-ci: cases-check ci-signoff place check-floorplan ci-early
+# the derivative's sources and bench, which share the RTL and the bench of the grades
+ci-derivative:
+	signoff run signoff/aisd_2e.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_2e
 
-# both grades, each in its base and flight revision, built from scratch side by side, every
-# sign-off check on the four configurations, then the project's own checks on each; signoff's
-# verdicts and the own checks' results are all printed, and any failure fails the target
-OWN_CHECKS = check-floorplan clock-report hold-share scan-shift xreset
-FLIGHT_CHECKS = check-frozen clock-report hold-share scan-shift
-GRADES = aisd aisd_150
-SIGNOFF_CONFIGS = aisd aisd_flight aisd_150 aisd_150_flight
-GRADE_CPUS_aisd = 0-7
-GRADE_CPUS_aisd_150 = 7-14
-SIGNOFF_CPUS_aisd = 0-3
-SIGNOFF_CPUS_aisd_flight = 4-7
-SIGNOFF_CPUS_aisd_150 = 8-11
-SIGNOFF_CPUS_aisd_150_flight = 11-14
+ci: cases-check ci-signoff ci-derivative place check-floorplan ci-early
+
+# both grades and the derivative, each in its base and flight revision, built from scratch side by
+# side, every sign-off check on the six configurations, then the project's own checks on each;
+# signoff's verdicts and the own checks' results are all printed, and any failure fails the target
+OWN_CHECKS = check-floorplan clock-report hold-share scan-shift xreset check-unloaded
+FLIGHT_CHECKS = check-frozen clock-report hold-share scan-shift check-unloaded
+GRADES = aisd aisd_150 aisd_2e
+SIGNOFF_CONFIGS = aisd aisd_flight aisd_150 aisd_150_flight aisd_2e aisd_2e_flight
+GRADE_THREADS = 5
+GRADE_CPUS_aisd = 0-4
+GRADE_CPUS_aisd_150 = 5-9
+GRADE_CPUS_aisd_2e = 10-14
+SIGNOFF_CPUS_aisd = 0-4
+SIGNOFF_CPUS_aisd_flight = 0-4
+SIGNOFF_CPUS_aisd_150 = 5-9
+SIGNOFF_CPUS_aisd_150_flight = 5-9
+SIGNOFF_CPUS_aisd_2e = 10-14
+SIGNOFF_CPUS_aisd_2e_flight = 10-14
 SIGNOFF_FLAGS ?=
 
 own-checks:
@@ -68,14 +76,15 @@ own-checks:
 own-checks-flight:
 	@failed=""; for check in $(FLIGHT_CHECKS); do \
 	  echo "== flight $$check"; $(MAKE) --no-print-directory $$check BUILD=$(FLIGHT) BASE_BUILD=$(BUILD) \
-	    FLOW_SDC=$(FLIGHT_FUNC_SDC) CHAINS=$(BUILD)/reports/scan_chains.txt || failed="$$failed $$check"; done; \
+	    FLOW_SDC=$(FLIGHT_FUNC_SDC) CHAINS=$(BUILD)/reports/scan_chains.txt UNLOADED_SOURCES=$(FLIGHT)/6_final.odb \
+	    || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "flight own checks failed:$$failed"; exit 1; fi; echo "flight own checks passed"
 
 grades:
 	@mkdir -p build/logs
 	@status=0; pids=""; \
 	$(foreach grade,$(GRADES),echo "building $(grade), log in build/logs/$(grade).log"; \
-	  $(MAKE) --no-print-directory gds flight CONFIG=$(grade) FLOW_CPUS=$(GRADE_CPUS_$(grade)) \
+	  $(MAKE) --no-print-directory gds flight CONFIG=$(grade) FLOW_CPUS=$(GRADE_CPUS_$(grade)) FLOW_THREADS=$(GRADE_THREADS) \
 	    > build/logs/$(grade).log 2>&1 & pids="$$pids $$!";) \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	$(foreach grade,$(GRADES),tail -n 3 build/logs/$(grade).log;) exit $$status
@@ -88,10 +97,13 @@ signoff: grades
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	$(foreach config,$(SIGNOFF_CONFIGS),echo "$(config): $$(tail -n 1 build/logs/signoff.$(config).log)";) \
 	$(foreach grade,$(GRADES),echo "== own checks of $(grade)"; \
-	  $(MAKE) --no-print-directory own-checks CONFIG=$(grade) || status=1; \
-	  $(MAKE) --no-print-directory own-checks-flight CONFIG=$(grade) || status=1; \
-	  $(MAKE) --no-print-directory check-clock-wires CONFIG=$(grade) || status=1; \
-	  $(MAKE) --no-print-directory views REVISION=base CONFIG=$(grade) VIEWS_CPUS=0-14 VIEWS_THREADS=8 || status=1;) \
+	  $(MAKE) --no-print-directory own-checks CONFIG=$(grade) FLOW_CPUS=$(GRADE_CPUS_$(grade)) || status=1; \
+	  $(MAKE) --no-print-directory own-checks-flight CONFIG=$(grade) FLOW_CPUS=$(GRADE_CPUS_$(grade)) || status=1; \
+	  $(MAKE) --no-print-directory check-clock-wires CONFIG=$(grade) FLOW_CPUS=$(GRADE_CPUS_$(grade)) || status=1;) \
+	pids=""; $(foreach grade,$(GRADES),$(MAKE) --no-print-directory views check-views REVISION="base flight" CONFIG=$(grade) \
+	  VIEWS_CPUS=$(GRADE_CPUS_$(grade)) VIEWS_THREADS=4 > build/logs/views.$(grade).log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(foreach grade,$(GRADES),echo "== views of $(grade)"; tail -n 2 build/logs/views.$(grade).log;) \
 	echo "== check-abstract"; $(MAKE) --no-print-directory check-abstract || status=1; exit $$status
 
 clean:

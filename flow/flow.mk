@@ -1,10 +1,10 @@
 CONFIG ?= aisd
 BUILD ?= build/$(CONFIG)
-NUM_ENGINES ?= 3
 FLOW_THREADS ?= 8
 FLOW_CPUS ?= 0-7
 GRADE_SETTINGS_aisd = flow/settings.tcl
 GRADE_SETTINGS_aisd_150 = flow/settings_150.tcl
+GRADE_SETTINGS_aisd_2e = flow/settings_2e.tcl
 FLOW_SETTINGS ?= $(GRADE_SETTINGS_$(CONFIG))
 SETTINGS_FILES = $(sort flow/settings.tcl $(FLOW_SETTINGS))
 CHECK_SETTINGS ?= $(FLOW_SETTINGS)
@@ -12,13 +12,23 @@ FLOW_SDC ?= constraints/$(CONFIG).func.sdc
 YOSYS ?= yosys
 OPENROAD ?= openroad
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# The design file that the configuration names gives the sources and the engine count, so that
+# no build of a derivative can fall back to the default of three engines.
+SIGNOFF_CONFIG = signoff/$(CONFIG).toml
+DESIGN_FILE := $(shell python3 scripts/design_file.py $(SIGNOFF_CONFIG) path)
+RTL_FILES := $(shell python3 scripts/design_file.py $(SIGNOFF_CONFIG) files)
+DESIGN_DEFINES := $(shell python3 scripts/design_file.py $(SIGNOFF_CONFIG) defines)
+override NUM_ENGINES := $(shell python3 scripts/design_file.py $(SIGNOFF_CONFIG) engines)
 ifeq ($(strip $(RTL_FILES)),)
-RTL_FILES := $(wildcard rtl/*.v)
+$(error no RTL files in the design file of $(SIGNOFF_CONFIG))
+endif
+ifeq ($(strip $(NUM_ENGINES)),)
+$(error no engine count in the design file of $(SIGNOFF_CONFIG))
 endif
 
 FLOW_ENV = BUILD=$(BUILD) FLOW_DIR=flow FLOW_SETTINGS=$(FLOW_SETTINGS) SDC_FILE=$(FLOW_SDC) \
-	NUM_ENGINES=$(NUM_ENGINES) FLOW_THREADS=$(FLOW_THREADS) RTL_FILES="$(RTL_FILES)"
+	NUM_ENGINES=$(NUM_ENGINES) DESIGN_DEFINES="$(DESIGN_DEFINES)" DESIGN_FILE=$(DESIGN_FILE) \
+	FLOW_THREADS=$(FLOW_THREADS) RTL_FILES="$(RTL_FILES)"
 RUN_OPENROAD = $(FLOW_ENV) taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit
 
 # Each stage reruns when the content of its inputs changes, not their dates, because the checkout
@@ -28,7 +38,7 @@ content = $(shell { echo '$(2)'; cat $(1); echo '$(call section,$(3))'; } | sha1
 
 YOSYS_VERSION := $(shell $(YOSYS) -V)
 OPENROAD_VERSION := $(shell $(OPENROAD) -version)
-SYNTH_HASH := $(call content,flow/synth.tcl flow/abc.script $(RTL_FILES),$(NUM_ENGINES) $(YOSYS_VERSION),kit synthesis)
+SYNTH_HASH := $(call content,flow/synth.tcl flow/abc.script $(RTL_FILES),$(NUM_ENGINES) $(DESIGN_DEFINES) $(YOSYS_VERSION),kit synthesis)
 FLOORPLAN_HASH := $(call content,flow/common.tcl flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_SDC),$(SYNTH_HASH) $(OPENROAD_VERSION),kit floorplan macros pins scan ties)
 PDN_HASH := $(call content,flow/common.tcl flow/pdn.tcl,$(FLOORPLAN_HASH),power grid)
 GPL_HASH := $(call content,flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC),$(PDN_HASH),placement)
@@ -121,7 +131,8 @@ hold-share:
 		$(OPENROAD) -no_init -exit flow/check_hold.tcl
 
 check-floorplan: $(BUILD)/5_dpl.odb
-	@$(FLOW_ENV) FLOW_SETTINGS=$(CHECK_SETTINGS) taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit flow/check_targets.tcl
+	@$(FLOW_ENV) FLOW_SETTINGS=$(CHECK_SETTINGS) $(if $(FLOORPLAN_BREAK),FLOORPLAN_BREAK=1) \
+		taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit flow/check_targets.tcl
 
 # setup slack by class (recursion, soft output, SRAM reads and writes, port groups, the rest) of a
 # routed database on a sign-off run's extraction at the slow corner, with any grade's constraints
@@ -140,3 +151,13 @@ timing-classes:
 	  taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit scripts/timing_classes.tcl > $(basename $(CLASS_OUT)).log 2>&1 \
 	  || { tail -5 $(basename $(CLASS_OUT)).log; exit 1; }
 	@cat $(CLASS_OUT)
+
+# cells whose outputs reach no pin or port, in the synthesized netlist and the final database
+UNLOADED_SOURCES ?= $(BUILD)/1_synth.v $(BUILD)/6_final.odb
+
+.PHONY: check-unloaded
+check-unloaded:
+	@status=0; for source in $(UNLOADED_SOURCES); do \
+	  $(FLOW_ENV) UNLOADED_SOURCE=$$source taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit scripts/unloaded_cells.tcl \
+	    > $(BUILD)/logs/unloaded.$$(basename $$source).log 2>&1; tail -n 1 $(BUILD)/logs/unloaded.$$(basename $$source).log; \
+	  grep -q "^pass unloaded_cells" $(BUILD)/logs/unloaded.$$(basename $$source).log || status=1; done; exit $$status
