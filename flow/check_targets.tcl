@@ -70,14 +70,27 @@ foreach inst [$block getInsts] {
         verdict macro_role 0 "[$inst getName] belongs to no engine"
     }
 }
+# FLOORPLAN_BREAK turns one macro upright in memory, and the check must then fail.
+if {[info exists ::env(FLOORPLAN_BREAK)] && $::env(FLOORPLAN_BREAK) ne ""} {
+    set broken [dict get $engines 0 demod_b]
+    $broken setPlacementStatus PLACED
+    $broken setOrient R0
+    puts "break: [$broken getName] turned to R0 in memory"
+}
 set rows [$block getRows]
 set blockages [$block getBlockages]
 set wrong {}
 set open_halos {}
 set open_edges {}
 dict for {engine macros} $engines {
+    # a macro above the middle of its slice's band faces south (R0), one below it north (MX)
+    if {![dict exists $macros demod_a] || ![dict exists $macros demod_b]} {
+        lappend wrong "engine $engine has no demod pair"
+        continue
+    }
+    set band_middle [expr {([[[dict get $macros demod_b] getBBox] yMax] + [[[dict get $macros demod_a] getBBox] yMin]) / 2}]
     dict for {role inst} $macros {
-        set expected [expr {$role in {sample demod_a frame} ? "R0" : "MX"}]
+        set expected [expr {[[$inst getBBox] yMin] > $band_middle ? "R0" : "MX"}]
         if {[$inst getOrient] ne $expected} { lappend wrong "[$inst getName] [$inst getOrient]" }
         set box [$inst getBBox]
         set halo_x [expr {round($macro_halo_x * [$block getDbUnitsPerMicron]) - 1}]
@@ -115,6 +128,13 @@ dict for {engine macros} $engines { incr macro_count [dict size $macros] }
 verdict macro_count [expr {[dict size $engines] == $::env(NUM_ENGINES) && $macro_count == 5 * $::env(NUM_ENGINES)}] \
     "[dict size $engines] engines, each sample, demod A and B, frame, extrinsic"
 verdict macro_orientation [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong ", "] : "north rows R0, south rows MX, pins face the band"}]
+set rows_seen {}
+dict for {role inst} [dict get $engines 0] {
+    dict lappend rows_seen [expr {[$inst getOrient] eq "R0" ? "north" : "south"}] [list [[$inst getBBox] xMin] $role]
+}
+set rows_found [lmap side {north south} {lmap entry [lsort -integer -index 0 [dict get $rows_seen $side]] {lindex $entry 1}}]
+verdict macro_rows [expr {$rows_found eq [list $north_row $south_row]}] \
+    "north row [lindex $rows_found 0], south row [lindex $rows_found 1], settings $north_row and $south_row"
 verdict macro_keepout [expr {$macro_halo_x > 0 && $macro_halo_y > 0 && ![llength $open_halos]}] \
     [expr {[llength $open_halos] ? "rows inside the halo of [join $open_halos {, }]" : "no row within $macro_halo_x x $macro_halo_y um of a macro"}]
 verdict pin_edge_room [expr {![llength $open_edges]}] \

@@ -33,13 +33,60 @@ set macro_height [expr {[[[dict get $engines 0 sample] getMaster] getHeight] / $
 set site [find_site $site_name]
 set row_height [expr {[$site getHeight] / $dbu}]
 
-# columns: loader west, sample, demod pair, frame over extrinsic, packer and regs east
-set north_length [expr {[width 0 sample] + [width 0 demod_a] + [width 0 frame] + 2 * $macro_channel}]
-set west_column [snap [expr {($core_ux - $core_lx - $north_length) * $west_share}] $track_pitch_x]
+# columns: loader west, the demod pair in one column with the other macros of each row packed
+# west and east of it, packer and regs east
+if {[lsort [concat $north_row $south_row]] ne {demod_a demod_b ext frame sample}} {
+    flow_error "macro rows $north_row and $south_row do not hold each macro once"
+}
+set west_roles {}
+set east_roles {}
+foreach {side row demod} [list north $north_row demod_a south $south_row demod_b] {
+    set position [lsearch -exact $row $demod]
+    if {$position < 0} { flow_error "$demod is not in the $side row" }
+    dict set west_roles $side [lrange $row 0 [expr {$position - 1}]]
+    dict set east_roles $side [lrange $row [expr {$position + 1}] end]
+}
+
+proc row_length {roles} {
+    global macro_channel
+    set length 0.0
+    foreach role $roles { set length [expr {$length + [width 0 $role] + $macro_channel}] }
+    return $length
+}
+set west_side [expr {[row_length [dict get $west_roles north]] >= [row_length [dict get $west_roles south]] ? "north" : "south"}]
+set west_length [row_length [dict get $west_roles $west_side]]
+set east_length [tcl::mathfunc::max [row_length [dict get $east_roles north]] [row_length [dict get $east_roles south]]]
+set slice_length [expr {$west_length + [width 0 demod_a] + $east_length}]
+set west_column [snap [expr {($core_ux - $core_lx - $slice_length) * $west_share}] $track_pitch_x]
 if {$west_column < 2 * $macro_halo_x} { flow_error "core too narrow for the macro rows" }
-set x_sample [expr {$core_lx + $west_column}]
-set x_demod [snap [expr {$x_sample + [width 0 sample] + $macro_channel}] $track_pitch_x ceil]
-set x_frame [snap [expr {$x_demod + [width 0 demod_a] + $macro_channel}] $track_pitch_x ceil]
+puts [format "macro rows: north %s, south %s, slice %.2f um, west column %.2f um" $north_row $south_row $slice_length $west_column]
+
+# The row with the longer west part starts at the west column and sets the demod column. The
+# other row's west macros are packed back from the demod column.
+set cursor [expr {$core_lx + $west_column}]
+set column_x {}
+foreach role [dict get $west_roles $west_side] {
+    dict set column_x $role $cursor
+    set cursor [snap [expr {$cursor + [width 0 $role] + $macro_channel}] $track_pitch_x ceil]
+}
+set x_demod $cursor
+dict set column_x demod_a $x_demod
+dict set column_x demod_b $x_demod
+set other_side [expr {$west_side eq "north" ? "south" : "north"}]
+set cursor $x_demod
+foreach role [lreverse [dict get $west_roles $other_side]] {
+    set cursor [snap [expr {$cursor - $macro_channel - [width 0 $role] + 1e-6}] $track_pitch_x floor]
+    dict set column_x $role $cursor
+}
+foreach {side demod} {north demod_a south demod_b} {
+    set cursor $x_demod
+    set previous $demod
+    foreach role [dict get $east_roles $side] {
+        set cursor [snap [expr {$cursor + [width 0 $previous] + $macro_channel}] $track_pitch_x ceil]
+        dict set column_x $role $cursor
+        set previous $role
+    }
+}
 
 # slices from south to north, each a band between a south row (MX) and a north row (R0)
 set band [expr {($core_uy - $core_ly - 2 * $engine_count * $macro_height - ($engine_count - 1) * $slice_gap) / $engine_count}]
@@ -50,11 +97,8 @@ for {set engine 0} {$engine < $engine_count} {incr engine} {
     set south_pins [expr {$core_ly + [snap [expr {$base + $macro_height - $core_ly}] $row_height ceil]}]
     set y_south [expr {$south_pins - $macro_height}]
     set y_north [expr {$core_ly + [snap [expr {$base + $macro_height + $band - $core_ly}] $row_height floor]}]
-    lappend macro_place [list $engine sample $x_sample $y_north R0]
-    lappend macro_place [list $engine demod_a $x_demod $y_north R0]
-    lappend macro_place [list $engine frame $x_frame $y_north R0]
-    lappend macro_place [list $engine demod_b $x_demod $y_south MX]
-    lappend macro_place [list $engine ext $x_frame $y_south MX]
+    foreach role $north_row { lappend macro_place [list $engine $role [dict get $column_x $role] $y_north R0] }
+    foreach role $south_row { lappend macro_place [list $engine $role [dict get $column_x $role] $y_south MX] }
     puts [format "slice %d: south row %.2f, band %.2f to %.2f, north row %.2f" $engine $y_south $south_pins $y_north $y_north]
 }
 foreach entry $macro_place {

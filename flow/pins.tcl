@@ -6,7 +6,9 @@ proc bus {name width} {
 
 # clock and test on the south edge, under the free west end of the first slice
 set south_pins [concat clk rst_n test_mode scan_en [bus scan_in 9] [bus scan_out 9]]
-set south_end [expr {[[[dict get $engines 0 demod_b] getBBox] xMin] / $dbu - $macro_channel}]
+set south_end [expr {[tcl::mathfunc::min {*}[lmap role $south_row {
+    expr {[[[dict get $engines 0 $role] getBBox] xMin] / $dbu}
+}]] - $macro_channel}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:$core_lx-$south_end -group -order
 
 # samples on the west edge and messages on the east edge, around the middle slice
@@ -18,9 +20,10 @@ set_io_pin_constraint -pin_names $west_pins -region left:$low-$high -group -orde
 set east_pins [concat [bus msg_tdata 32] msg_tlast msg_tvalid msg_tready]
 set_io_pin_constraint -pin_names $east_pins -region right:$low-$high -group -order
 
-# apb on the north edge, above the register block east of the top slice
-set top_frame [dict get $engines [expr {$engine_count - 1}] frame]
-set north_start [expr {[[$top_frame getBBox] xMax] / $dbu + $macro_halo_x}]
+# apb on the north edge, above the register block east of the top slice's north row
+set north_start [expr {[tcl::mathfunc::max {*}[lmap role $north_row {
+    expr {[[[dict get $engines [expr {$engine_count - 1}] $role] getBBox] xMax] / $dbu}
+}]] + $macro_halo_x}]
 set north_pins [concat pclk presetn apb_psel apb_penable apb_pwrite [bus apb_paddr 8] [bus apb_pwdata 32] \
     [bus apb_prdata 32] apb_pready apb_pslverr]
 set_io_pin_constraint -pin_names $north_pins -region top:$north_start-$core_ux -group -order

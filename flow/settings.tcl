@@ -48,6 +48,9 @@ set signal_layers {Metal2 Metal5}
 set clock_layers {Metal2 Metal5}
 
 # macros
+# macro rows of a slice from west to east, the demod pair in one column
+set north_row {sample demod_a frame}
+set south_row {demod_b ext}
 set macro_channel 30.24
 set slice_gap 0.0
 set west_share 0.40
