@@ -40,7 +40,18 @@ foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 in_shift_mode { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent }
 
-# Delay cells in front of a macro input are moved beside its pin, into the room that the
+# The bands along the macro pin edges kept every cell out until now. They are opened for the
+# delay cells, which the detailed placer could not put there while a partial blockage stood.
+set bands {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] != $pin_edge_density} continue
+    set box [$blockage getBBox]
+    lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+}
+puts "hold: [llength $bands] pin edge bands opened"
+
+# Delay cells in front of a macro input are moved beside its pin, into the band that the
 # floorplan keeps there, so that the early macro clock does not move them back to the driver.
 set moved 0
 foreach macro [blocks] {
@@ -88,8 +99,21 @@ foreach inst [$block getInsts] {
         set hold_area [expr {$hold_area + $area}]
     }
 }
-set text [format "hold cells %d, %.0f um2, %.2f%% of %.0f um2 of cell area" \
-    $hold_count $hold_area [expr {100 * $hold_area / $total_area}] $total_area]
+set band_hold 0
+set band_other 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    foreach band $bands {
+        lassign $band lx ly ux uy
+        if {[$box xMin] >= $lx && [$box xMax] <= $ux && [$box yMin] >= $ly && [$box yMax] <= $uy} {
+            if {[dict exists $existing [$inst getName]]} { incr band_other } else { incr band_hold }
+            break
+        }
+    }
+}
+set text [format "hold cells %d, %.0f um2, %.2f%% of %.0f um2 of cell area; pin edge bands hold %d of them and %d other cells" \
+    $hold_count $hold_area [expr {100 * $hold_area / $total_area}] $total_area $band_hold $band_other]
 puts $text
 set handle [open $reports/6_2_repair.hold.txt w]
 puts $handle $text
