@@ -152,8 +152,11 @@ timing-classes:
 	  || { tail -5 $(basename $(CLASS_OUT)).log; exit 1; }
 	@cat $(CLASS_OUT)
 
-# cells whose outputs reach no pin or port, in the synthesized netlist and the final database
-UNLOADED_SOURCES ?= $(BUILD)/1_synth.v $(BUILD)/6_final.odb
+# cells whose outputs reach no pin or port in the final database
+# The synthesized netlist keeps the sample macros' read-data flops of the bits that nothing reads
+# (18 an engine), which the hierarchy of the macro wrapper hides from synthesis and which scan
+# stitching later joins into the chains; UNLOADED_SOURCES=$(BUILD)/1_synth.v counts them.
+UNLOADED_SOURCES ?= $(BUILD)/6_final.odb
 
 .PHONY: check-unloaded
 check-unloaded:

@@ -163,6 +163,27 @@ foreach members $chains index {0 1 2 3 4 5 6 7 8} {
 }
 puts "scan: $removed_ties tie cells removed from scan_out"
 
+# Timing-driven placement sees each flop's own output on its scan input and may buffer that load.
+# Stitching takes the load away, so buffers and inverters left driving nothing are removed, in
+# turn back towards their drivers.
+set swept 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+        set output ""
+        foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output $iterm } }
+        set net [$output getNet]
+        if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr swept
+        set changed 1
+    }
+}
+puts "scan: $swept buffers and inverters left driving nothing removed"
+
 # Checks the chains as connected in the database, from each scan_in port along the scan inputs to
 # its scan_out port, independently of the lists above.
 set domain_of [dict create]
