@@ -58,12 +58,6 @@ GRADE_THREADS = 5
 GRADE_CPUS_aisd = 0-4
 GRADE_CPUS_aisd_150 = 5-9
 GRADE_CPUS_aisd_2e = 10-14
-SIGNOFF_CPUS_aisd = 0-4
-SIGNOFF_CPUS_aisd_flight = 0-4
-SIGNOFF_CPUS_aisd_150 = 5-9
-SIGNOFF_CPUS_aisd_150_flight = 5-9
-SIGNOFF_CPUS_aisd_2e = 10-14
-SIGNOFF_CPUS_aisd_2e_flight = 10-14
 SIGNOFF_FLAGS ?=
 
 own-checks:
@@ -89,12 +83,16 @@ grades:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	$(foreach grade,$(GRADES),tail -n 3 build/logs/$(grade).log;) exit $$status
 
+# Six sign-off runs side by side ran out of memory (48 GB) in rel7, so the bases run first and the
+# flights after them, three at a time.
 signoff: grades
-	@status=0; pids=""; \
-	$(foreach config,$(SIGNOFF_CONFIGS),taskset -c $(SIGNOFF_CPUS_$(config)) signoff run signoff/$(config).toml \
-	  -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(config) > build/logs/signoff.$(config).log 2>&1 & \
-	  pids="$$pids $$!";) \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	@status=0; \
+	for wave in "$(filter-out %_flight,$(SIGNOFF_CONFIGS))" "$(filter %_flight,$(SIGNOFF_CONFIGS))"; do pids=""; \
+	  for config in $$wave; do \
+	    case $$config in aisd_150*) cpus=5-9;; aisd_2e*) cpus=10-14;; *) cpus=0-4;; esac; \
+	    taskset -c $$cpus signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	      --out build/signoff/$$config > build/logs/signoff.$$config.log 2>&1 & pids="$$pids $$!"; done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; done; \
 	$(foreach config,$(SIGNOFF_CONFIGS),echo "$(config): $$(tail -n 1 build/logs/signoff.$(config).log)";) \
 	$(foreach grade,$(GRADES),echo "== own checks of $(grade)"; \
 	  $(MAKE) --no-print-directory own-checks CONFIG=$(grade) FLOW_CPUS=$(GRADE_CPUS_$(grade)) || status=1; \

@@ -316,3 +316,85 @@ both grades in release 1.2. The runs named are in runs/runs.rst.
        0.453 to 0.569 and 0.445 to 0.559 ns (134.4 and 150 MHz). In ``rel2`` the rebuilt trees missed the skew
        (0.610 and 0.671 ns), and in the first ``rel3`` base the lead (0.524 to 0.630 ns); both were
        fixed in the flow (specification, section Floorplan), see runs/release-1.2.rst.
+
+Review of the two-engine derivative
+-----------------------------------
+
+The plan's section on the two-engine derivative, its locked limits and the project as released in
+1.2 were read against the requirements (findings J1 to J4). Three findings on release 1.2 (H1 to
+H3) are fixed on both grades of the three-engine block in release 1.3. The runs named are in
+runs/runs.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The bench held every workload run to 58,000 bursts a second whatever the engine count, so
+       two engines (about 40,200) end in BENCH FAIL, and the derivative's bench, gate simulation
+       and mutants could never pass.
+     - serious
+     - The bench's floor follows the engine count that ``ENGINES`` reads: 58,000 for three,
+       39,000 for two. Nothing else in the bench changed.
+     - The derivative's bench passes at 134.4 MHz (40,210 bursts a second); the three-engine
+       bench gives the same figures as before (60,264 bursts a second, latency 6,439, turnaround
+       6,696 cycles).
+   * - J2
+     - The macro placement stopped on the derivative's core (west column 27 um against 30.24 um),
+       the floorplan check expected the three-engine row's orientations, and the APB pins started
+       east of the top frame macro.
+     - serious
+     - Rows and their order come from each configuration's settings (``north_row``,
+       ``south_row``); the clock and test pins and the APB pins are placed from those rows; the
+       check takes each macro's orientation from its side of its band and compares the rows
+       found with the settings.
+     - ``make check-floorplan CONFIG=aisd_2e`` passes on ``fp2e-a`` and ``fp2e-b``, and fails
+       with ``FLOORPLAN_BREAK=1`` (demod B of engine 0 turned to R0). The 134.4 MHz grade's
+       macros and pins are those of ``rel5``.
+   * - J3
+     - An upright sample macro's Metal4 supply pins would run parallel to the Metal5 straps, which
+       could then not reach them.
+     - moderate
+     - Every macro keeps the grades' orientation: R0 above its band, MX below it.
+     - The derivative's ``grid`` and ``lvs`` checks in sign-off.
+   * - J4
+     - Synthesis took ``NUM_ENGINES`` from a make variable that defaulted to 3, and the four-state
+       simulation read the three-engine design file, so a derivative build could fall back to
+       three engines.
+     - serious
+     - The top reads ``AISD_NUM_ENGINES`` when the design file defines it. The flow, the
+       four-state simulation and the floorplan check read the engine count, sources and defines
+       from the design file that the configuration names, and synthesis stops unless the top holds
+       that many engines.
+     - The derivative's synthesis log (two engines, ten macros), ``make xreset CONFIG=aisd_2e``
+       and the derivative's ``equiv``.
+   * - H1
+     - 40 packer gates (the prepared ``go_`` and ``stop_`` next states) drove nothing, so their
+       nets had no wire, ``make check-views`` failed on SPEF coverage on every revision, and the
+       integration notes quoted release 1.1's views.
+     - moderate
+     - The keep on those nets is needed only through mapping. It is removed after ABC, and the
+       sweep takes out the 43 drivers and the 70 cells behind them. ``msg_tready`` still passes
+       one mux level to the load enables. ``make check-unloaded`` counts cells whose outputs reach
+       no pin or port.
+     - ``make check-unloaded`` fails on ``rel5``'s final database (40 cells) and passes on every
+       revision of release 1.3; the 134.4 MHz netlist equals ``rel5``'s cell type by cell type
+       in every module but the packer (113 cells fewer); ``make check-views`` on every revision.
+   * - H2
+     - The 50% band along each macro pin edge was a hard blockage to the detailed placer, so it was
+       empty after placement and the delay cells at the macro inputs sat outside it.
+     - moderate
+     - The band keeps logic out through placement and the tree, and hold repair removes it before
+       the delay cells are moved beside the macro pins (specification, section Pin edge bands).
+     - The repair stage's count of cells in the bands on every base.
+   * - H3
+     - The 134.4 MHz databases of ``rel4`` and ``rel5`` differed in their bytes from global
+       routing on, though their DEF, netlist and GDS were equal.
+     - minor
+     - See runs/odb-bytes.rst.
+     - runs/odb-bytes.rst.

@@ -425,14 +425,105 @@ at 134.4 MHz. The block's clock insertion and the macros' clock lead differ slig
 grades' layouts, and each grade's Liberty carries its own.
 
 
-The views of release 1.2 were built and checked for all four revisions in the release run
-(``rel5``, runs/release-1.2.rst, section Views of rel5). The four LEF files are the same file byte
-for byte. Each revision passed 57 of the 60 checks of ``make check-views``: the Liberty models
-match the full netlist within 0.5 ps at each corner, the hand-off constraints reproduce every port
-and design slack within 1 ps, and both netlists link with the database's connections. Each
-**failed SPEF coverage** at every corner: 40 of the packer's gates drive nets that nothing reads
-and that therefore have no wire, so the SPEF does not annotate them, and the check allows that
-only for the 33 inputs that nothing reads. OpenSTA, read with these views as the check reads
-them, reports the 40 as unannotated drivers; their nets have no load, so no timed path passes
-them. The slack figures
-timed with views earlier in this note are release 1.1's.
+The views of release 1.3 were built and checked for all six revisions in the release run ``rel7``
+(commit f5265d8), and every check passed on each, SPEF coverage included: the 40 packer gates
+that drove nothing in release 1.2 are gone (finding H1). The other figures of this note that name
+release 1.1 runs are unchanged for the grades, whose outline, pins and grid are the same.
+
+Two-engine derivative
+---------------------
+
+The derivative is the 134.4 MHz block with two engines and ten macros, in a smaller outline of
+its own (AISD decoder specification, section Two-engine derivative). Its function, register map,
+ports, port order along each edge, clocks, constraints and port budgets are those of the 134.4
+MHz grade, and so are the rules above on placement in R0, tracks, layers, obstructions, resets,
+test mode and views. It does not drop into the grades' place. Its ``ENGINES`` register reads 2.
+
+========  ==============================  ==============================  ====================================
+Item      Databases (base, flight)        Constraints                     Views (``make views CONFIG=aisd_2e``)
+========  ==============================  ==============================  ====================================
+files     ``build/aisd_2e``,              ``constraints/aisd_2e*.sdc``    ``build/views/aisd_2e/``
+          ``build/aisd_2e_flight``
+========  ==============================  ==============================  ====================================
+
+The outline is 1,757.76 x 1,171.80 um (2,059,743 um2) with its origin at the lower left corner.
+The pins below are generated from the derivative's base by ``scripts/pin_table.tcl`` (``make
+pin-table CONFIG=aisd_2e``), with positions as for the grades.
+
+West edge, 34 pins, positions from the south:
+
+===================================  =========  ======  =====  ==========  =========  ==========
+Pins                                 Direction  Layer   Count  First (um)  Last (um)  Pitch (um)
+===================================  =========  ======  =====  ==========  =========  ==========
+``smp_data[0]`` to ``smp_data[31]``  input      Metal3  32     574.98      640.08     2.10
+``smp_valid``                        input      Metal3  1      642.18
+``smp_ready``                        output     Metal3  1      644.28
+===================================  =========  ======  =====  ==========  =========  ==========
+
+South edge, 22 pins, positions from the west:
+
+==================================  =========  ======  =====  ==========  =========  ==========
+Pins                                Direction  Layer   Count  First (um)  Last (um)  Pitch (um)
+==================================  =========  ======  =====  ==========  =========  ==========
+``clk``                             input      Metal2  1      11.52
+``rst_n``                           input      Metal2  1      13.92
+``test_mode``                       input      Metal2  1      16.32
+``scan_en``                         input      Metal2  1      18.72
+``scan_in[0]`` to ``scan_in[8]``    input      Metal2  9      21.12       40.32      2.40
+``scan_out[0]`` to ``scan_out[8]``  output     Metal2  9      42.72       61.92      2.40
+==================================  =========  ======  =====  ==========  =========  ==========
+
+East edge, 35 pins, positions from the south:
+
+=====================================  =========  ======  =====  ==========  =========  ==========
+Pins                                   Direction  Layer   Count  First (um)  Last (um)  Pitch (um)
+=====================================  =========  ======  =====  ==========  =========  ==========
+``msg_tdata[0]`` to ``msg_tdata[31]``  output     Metal3  32     526.68      591.78     2.10
+``msg_tlast``                          output     Metal3  1      593.88
+``msg_tvalid``                         output     Metal3  1      595.98
+``msg_tready``                         input      Metal3  1      598.08
+=====================================  =========  ======  =====  ==========  =========  ==========
+
+North edge, 79 pins, positions from the west:
+
+=======================================  =========  ======  =====  ==========  =========  ==========
+Pins                                     Direction  Layer   Count  First (um)  Last (um)  Pitch (um)
+=======================================  =========  ======  =====  ==========  =========  ==========
+``pclk``                                 input      Metal2  1      1369.92
+``presetn``                              input      Metal2  1      1372.32
+``apb_psel``                             input      Metal2  1      1374.72
+``apb_penable``                          input      Metal2  1      1377.12
+``apb_pwrite``                           input      Metal2  1      1379.52
+``apb_paddr[0]`` to ``apb_paddr[7]``     input      Metal2  8      1381.92     1398.72    2.40
+``apb_pwdata[0]`` to ``apb_pwdata[31]``  input      Metal2  32     1401.12     1475.52    2.40
+``apb_prdata[0]`` to ``apb_prdata[31]``  output     Metal2  32     1477.92     1552.32    2.40
+``apb_pready``                           output     Metal2  1      1554.72
+``apb_pslverr``                          output     Metal2  1      1557.12
+=======================================  =========  ======  =====  ==========  =========  ==========
+
+Supply pins, TopMetal1 straps over the full height, 0 to 1,171.80 um:
+
+===  =========  ======  ==========  =================  ================  ==========
+Net  Layer      Straps  Width (um)  First centre (um)  Last centre (um)  Pitch (um)
+===  =========  ======  ==========  =================  ================  ==========
+VDD  TopMetal1  23      2.20        61.48              1724.68           75.60
+VSS  TopMetal1  23      2.20        23.68              1686.88           75.60
+===  =========  ======  ==========  =================  ================  ==========
+
+The supply straps have the grades' width, pitch and offset, so the chip's TopMetal2 straps follow
+the rules under Supply. Sign-off measured a static drop of 0.077% on VDD and 0.070% on VSS with every TopMetal1 pin taken
+as an ideal source (``rel7``).
+
+``clk`` enters 11.52 um from the southwest corner, as in the grades, and ``pclk`` on the north
+edge at 1,369.92 um. ``make clock-report`` on the base of ``rel7`` gives a ``clk`` insertion of
+1.851 ns, a mean register arrival of 1.625 ns and a register skew of 0.368 ns at the slow corner,
+and 0.747 ns, 0.645 ns and 0.157 ns at the fast corner; the ten macros lead the register mean by
+0.473 to 0.550 ns at the slow corner. The hand-off constraints of the derivative refer their
+port delays to the register of its own netlist nearest the mean arrival (``aisd.func.sdc`` of its
+views).
+
+The derivative's base closes at +0.431 ns of setup and +0.051 ns (fast corner) of hold in sign-off (``rel7``), and
+its flight adds one cell and keeps +0.431 ns of setup and +0.031 ns of hold at the
+flight's 0.06 ns uncertainty. The derivative draws 42.68 mW on the workload (goal 47.0 mW).
+The views of both revisions were built and checked in ``rel7`` (``make views check-views
+CONFIG=aisd_2e``), and every check passed.

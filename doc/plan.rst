@@ -840,8 +840,8 @@ macro rows                         118.78 um high; north row 1,670 um long
 band of logic in each slice        about 237 um high (core height less six rows,
                                    divided by three)
 vertical channel between macros    30.24 um, no rows (half of it is halo)
-keep-out along each pin edge       3.78 um hard, then 18.9 um at 50% density for the
-                                   delay cells at the macro inputs
+keep-out along each pin edge       3.78 um hard, then a band 18.9 um deep for the
+                                   delay cells at the macro inputs (Pin edge bands)
 utilization                        52.12% at the floorplan, 53.24% after placement,
                                    54.53% routed
 =================================  ================================================
@@ -911,6 +911,18 @@ Signals use Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 vertical stri
 core (the block's supply pins, where the chip's TopMetal2 straps land) and Metal5 horizontal
 stripes over each macro crossing its Metal4 supply pins. Static drop stays within 3% on each
 rail.
+
+Pin edge bands
+~~~~~~~~~~~~~~
+
+Each macro's pin edge has a band 18.9 um deep, beyond its 3.78 um halo and as wide as the macro.
+It is a partial placement blockage at 50% density, which the detailed placer treats as a hard one,
+so the band holds no cell through placement, the clock tree and setup repair. Hold repair then
+removes the blockages and moves the delay cells that it put in front of a macro input beside that
+input, inside the band, where the early macro clock cannot pull them back to their driver. Later
+repairs may also use the band. The repair stage reports how many cells the bands hold. Before
+release 1.3 the blockages stayed in place to the end, so the bands were empty in every routed
+database (about 140,000 um2 of the three-engine core) and the delay cells sat just outside them.
 
 Power grid
 ----------
@@ -1121,3 +1133,117 @@ the block uses 0.134% (1.61 mV) of the 3% at 125 C, and 0.117% at 151.2 um. The 
 share of 0.25% (3.0 mV) per rail, which leaves room for activity above the workload (the
 sign-off power leaves out glitch power). The chip gets the rest, 2.75% (33.0 mV) per rail, from
 its supply to the block's TopMetal1 pins, the TopVia2 included.
+
+Two-engine derivative
+---------------------
+
+The derivative is the 134.4 MHz block with two engines and ten macros in its own outline, for a
+receiver whose beams deliver at most 30,000 bursts a second. Function, modes, clocks, ports and
+port budgets are those of the 134.4 MHz grade. Its design file (``design_2e.json``) defines
+``AISD_NUM_ENGINES`` as 2, and the top takes ``NUM_ENGINES`` from that define, with a default of
+3. Synthesis, the four-state simulation and the floorplan check read the engine count, the
+sources and the defines from the design file that the configuration names
+(``scripts/design_file.py``), so no build of the derivative can fall back to three engines.
+Synthesis stops unless the top holds exactly that many engines.
+
+Throughput and size
+~~~~~~~~~~~~~~~~~~~
+
+Two engines at the cap turn a burst around within 6,900 cycles, so the bench must show at least
+2 x 134.4 MHz / 6,900 = 38,957 bursts a second, rounded up to 39,000. The bench takes the engine
+count from the ``ENGINES`` register and holds the workload to 58,000 bursts a second with three
+engines and to 39,000 with two. The derivative gives 40,210 bursts a second, a latency of 6,439
+cycles and a turnaround of 6,696 cycles.
+
+The derivative synthesizes to 29,599 cells (418,685 um2, of which 1,808 buffers from ABC) and
+ten macros (580,331 um2). Scan replacement and shared tie cells bring the cell area at the
+floorplan to 460,522 um2, against 670,767 um2 for three engines.
+
+Floorplan
+~~~~~~~~~
+
+The outline follows from 52% starting utilization at 1.5:1, as for the grade:
+
+=================================  ================================================
+Item                               Size
+=================================  ================================================
+core                               1,737.60 x 1,149.12 um
+die                                1,757.76 x 1,171.80 um, 2,059,743 um2 (ratio 1.5001,
+                                   goal at most 2,110,000 um2)
+utilization                        52.13% at the floorplan, 53.27% after placement,
+                                   53.99% routed (32,264 cells)
+slice                              1,490.24 um long (demod pair 596.48 um, one row's
+                                   west macro 596.48 or 416.64 um, the extrinsic macro
+                                   236.8 um, 30.24 um channels)
+west column (loader)               98.88 um, 40% of the 247.36 um that the slice leaves
+east column (packer, registers)    148.48 um
+band of logic in each slice        332.64 um high
+=================================  ================================================
+
+The three-engine north row (sample, demod A and frame, 1,670.08 um) would leave 67.5 um of a
+1,737.60 um core for both columns, so the two macros that share a row with demod A in the grade
+are split over the two rows. Demod A stays directly above demod B, with the ACS between them, and
+every macro keeps the grades' orientation (R0 above its band, MX below it), because an upright
+macro's Metal4 supply pins would run parallel to the Metal5 straps that must cross them. Two
+arrangements were placed and globally routed side by side from the same netlist, at 5 threads:
+
+=========================================  ===============================  ===============================
+Figure                                     A: north frame, demod A;         B: north sample, demod A;
+                                           south sample, demod B, ext.      south frame, demod B, ext.
+=========================================  ===============================  ===============================
+wire length after global placement (HPWL)  1,239,869 um                     1,235,665 um
+global route wire length                   2,272,312 um                     2,248,624 um
+global route usage, overflow               21.87%, 0                        21.58%, 0
+setup after the tree's repair (slow)       +0.290 ns                        +0.362 ns
+setup at global route (slow)               +0.022 ns                        +0.152 ns
+hold cells after the tree's repair         155                              96
+=========================================  ===============================  ===============================
+
+The derivative uses B (``north_row`` and ``south_row`` in ``flow/settings_2e.tcl``), with the
+sample macro next to the loader column in each north row, as in the grade. B's wires are 1.0%
+shorter, and its worst path at global route (engine 1's frame recursion, ``branch_arel`` to
+``stage_zero``) keeps 0.13 ns more. A's setup at global route was held by the same class of path.
+The clock and test pins take the south edge west of the first slice's south row, and the APB pins
+the north edge east of the top slice's north row, found from the rows that the settings give.
+
+Clock
+~~~~~
+
+The tree is built as for the grades: root at the southwest corner, trunk up the west column and
+along each band, bank gates from synthesis and the leaf tree sized by load. The insertion limit
+is 3.0 ns, the register skew limit 0.6 ns, and the macros lead the registers by 0.4 to 0.6 ns.
+The shorter trunk brings the insertion under 2 ns: ``make clock-report`` on the routed base
+(``rel7``) gives 1.851 ns at the slow corner, a register skew of 0.368 ns and a macro lead of
+0.473 to 0.550 ns, with 3,790 registers on ``clk``.
+
+Power
+~~~~~
+
+The goal on workload power comes from release 1.1's breakdown by engine and unit (``base11-3``,
+58.11 mW, runs/power-1.1.rst). In ``base11-3`` engine 0 drew 19.63 mW and engines 1 and 2 14.66
+and 14.68 mW, engine 0 being the busiest because the loader gives each burst to the lowest-index
+free engine. The workload sends its bursts back to back, so two engines are both kept busy, and
+each is taken at the busiest engine's 19.63 mW. The shared units drew 1.92 mW (registers 0.90, packer
+0.71, loader 0.24, reset synchronizers and other top cells 0.07), and the clock tree above the
+engines 7.22 mW for 5,560 flip-flops. For two engines:
+
+================================  ===============================================  ==========
+Part                              Derivation                                       Power
+================================  ===============================================  ==========
+engines                           2 x 19.63 mW                                     39.26 mW
+shared units                      as in ``base11-3``                               1.92 mW
+clock tree                        7.22 mW x 3,862 / 5,560 flip-flops               5.02 mW
+total                                                                              46.20 mW
+================================  ===============================================  ==========
+
+Release 1.2's breakdown by part moved the 134.4 MHz base by +0.05 mW against ``base11-3``, with
+no part changing by more than 0.03 mW. The derivative's configurations set the goal at 47.0 mW,
+which leaves 0.8 mW for closure.
+
+Flight margin and budget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the 134.4 MHz grade's margins: its route repair aims at 0.33 ns of setup
+(the flight's 0.27 ns and the 0.053 ns by which port paths read better in the flow than at
+sign-off). Its flight revision may add or resize at most 4% of the derivative base's cells and
+move at most 2%, counted on the base's routed database without macros and fill.

@@ -33,6 +33,14 @@ configurations ``signoff/aisd_150.toml`` and ``signoff/aisd_150_flight.toml``. R
 builds the 134.4 MHz grade again, since the flow now reads the cells' Liberty that sign-off reads,
 repairs the test enable trees after placement and keeps ``msg_tready`` to one mux level.
 
+Release 1.3 adds a two-engine derivative of the 134.4 MHz block in its own outline, delivered as a
+base and a flight revision made by the same ECO (AISD decoder specification, section Two-engine
+derivative). Its constraints are ``constraints/aisd_2e*.sdc`` and its sign-off configurations
+``signoff/aisd_2e.toml`` and ``signoff/aisd_2e_flight.toml``. Its flight may add or resize at
+most 1,295 cells and move at most 647, 4% and 2% of its base's 32,379. Release 1.3 also builds both
+grades again, because synthesis no longer keeps 113 packer cells that drove nothing, and the
+bands along the macro pin edges now take the delay cells at the macro inputs.
+
 The flight ECO's slew buffers are the cells that it adds on paths that may carry setup. Each is an
 ``sg13g2_buf_16`` beside the driver of a net over 0.8 ns, and in the release 1.2 flights they
 delay their nets by 0.18 to 0.26 ns at the slow corner (20 buffers at 150 MHz, 1 at 134.4 MHz,

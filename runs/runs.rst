@@ -191,3 +191,41 @@ ci-15     c2c731d   .ci/run in a clean clone, empty HOME, cores 0-7       passes
 ========  ========  ====================================================  ==============================
 
 Records: runs/grade-150.rst, runs/release-1.2.rst.
+
+Release 1.3
+-----------
+
+The two-engine derivative and findings H1 and H2 on both grades, 5 flow threads a design.
+
+========  ========  ====================================================  ==============================
+Run       Commit    What                                                  Result
+========  ========  ====================================================  ==============================
+fp2e-a    4485047   derivative, plan's rows (north frame, demod A),       HPWL 1,239,869 um; global route
+                    to global route                                       0 overflow, 2,272,312 um,
+                                                                          setup +0.022 ns
+fp2e-b    4485047   derivative, north sample, demod A; south frame,       HPWL 1,235,665 um; global route
+          and rows  demod B, extrinsic; to global route                   0 overflow, 2,248,624 um,
+                                                                          setup +0.152 ns; chosen
+dev13-1   00835c7   both grades from synthesis with H1 and H2, to GDS     134.4 MHz setup +0.484 ns
+                    (134.4 MHz flight too)                                (flow), flight 9 added; bands
+                                                                          hold the delay cells
+dev2e-1   4485047   fp2e-b to GDS and flight; sign-off run                29 of 30 pass (record: no row
+          and rows  dev2e-1-base                                          yet); 42.681 mW, +0.401 ns;
+                                                                          check-unloaded FAILS on 2
+                                                                          packer buffers
+dev2e-2   c2daf92   derivative from synthesis with the scan stitch        check-unloaded passes; setup
+          and rows  sweep, to GDS and flight                              +0.431 ns (flow), flight 1
+                                                                          added
+rel6      b3c8253   make signoff from a fresh clone; stopped after 30     stopped: the commit still held
+                    minutes                                               arrangement A's rows
+ci-16     f5265d8   .ci/run in a clean clone, empty HOME, cores 10-14,    passes, about 12 minutes
+                    beside rel7
+rel7      f5265d8   make signoff --record from a fresh clone with an      PASS --record and --release on
+                    empty build folder, 5 flow threads a design, 4 a      aisd, aisd_150, aisd_2e,
+                    sign-off run; then signoff run --release on each      aisd_2e_flight; both grade
+                                                                          flights' runs killed (out of
+                                                                          memory), rerun; own checks and
+                                                                          check-views pass on all six
+========  ========  ====================================================  ==============================
+
+Records: runs/release-1.3.rst, runs/odb-bytes.rst.

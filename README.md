@@ -6,63 +6,79 @@ three decoder engines, each engine runs an eight-state soft GMSK demodulator and
 decoder that exchange extrinsic values for up to six iterations, and every message whose CRC-16
 passes leaves on a 32-bit AXI4-Stream. An APB3 port sets the iteration cap and reads the counters.
 The block is built on IHP SG13G2 as one hardened level with 15 SRAM macros, in a 134.4 MHz and a
-150 MHz speed grade of the same RTL and outline.
+150 MHz speed grade of the same RTL and outline, and as a two-engine derivative with ten macros.
 
-![routed layout, 134.4 MHz base of rel4](runs/routed.png)
-
-The 150 MHz base of the same run: runs/routed-150.png.
+![routed layout, 134.4 MHz base of rel7](runs/routed.png)
 
 ## Targets and measured figures
 
 The block comes in two speed grades, 134.4 MHz and 150 MHz, with the same RTL, function, outline
-and pins, and each grade in two revisions: the base revision (engineering model), the flow's
-routed database, and the flight revision (flight model), a timing ECO on it for hold uncertainty
-0.06 ns and a max transition of 0.8 ns (doc/revisions.rst, doc/integration.rst section Speed
-grades). **Release 1.0 is commit 22eaa1a** (runs/release-1.rst) and **release 1.1 is commit
-25ce0bc** (runs/release-1.1.rst), both at 134.4 MHz.
+and pins, and since release 1.3 in a two-engine derivative at 134.4 MHz with ten macros in its own
+outline. Each comes in two revisions: the base revision (engineering model), the flow's routed
+database, and the flight revision (flight model), a timing ECO on it for hold uncertainty 0.06 ns
+and a max transition of 0.8 ns (doc/revisions.rst, doc/integration.rst). **Release 1.0 is commit
+22eaa1a**, **release 1.1 is commit 25ce0bc** and **release 1.2 is commit f4f75a5** (runs/).
 
-Release 1.2 adds the 150 MHz grade and builds the 134.4 MHz grade again with the corrected flow.
-**Both grades are signed off in both revisions**: the release run `rel5` built everything from
-a fresh checkout of commit f4f75a5 with an empty build folder, in one `make signoff
-SIGNOFF_FLAGS=--record` (2 h 12 min, 8 flow threads per grade, 4 per sign-off run): SIGNOFF PASS
-with `--record` on all four configurations and every own check passing on each revision; then
-SIGNOFF PASS with `--release` on the same databases, beside the locked files (runs/release-1.2.rst).
-`rel5` repeated the run before it, `rel4` (commit 7687e01, which started at detailed routing on
-the global-route databases of `rel3`), exactly: the same netlists and routed DEFs byte for byte,
-GDS equal object for object, and every sign-off figure the same. The earlier run `rel3` also
-passed everywhere, but its 150 MHz base kept only +0.173 ns of setup against the 0.27 ns that the
-specification keeps for the flight.
+Release 1.3 was built by the release run `rel7`: one `make signoff SIGNOFF_FLAGS=--record` in a
+fresh clone of commit f5265d8 with an empty build folder (5 flow threads a design, 4 a sign-off
+run; the flows took 1 h 41 min). **Four of the six configurations are signed off**: SIGNOFF PASS
+with `--record` and then with `--release`, beside the locked files, on the 134.4 MHz base, the
+150 MHz base, the derivative's base and the derivative's flight. **The two grade flights are not
+signed off in this release yet**: their sign-off runs were killed by the kernel when the six runs
+side by side ran out of memory, so `make signoff` failed; both were started again on the same
+databases and had not ended when this was written (their flows, ECO checks and own checks pass).
+`make signoff` now runs the bases first and the flights after them. Every own check passed on all
+six revisions, including `make check-views`, which failed on every revision of release 1.2.
 
-| target | limit | 134.4 MHz base | 134.4 MHz flight | 150 MHz base | 150 MHz flight |
-|---|---|---|---|---|---|
-| setup, `clk` slow / typ / fast (`func`) | WNS >= 0 (7.440 / 6.667 ns); base keeps 0.27 ns for the flight | +0.482 / +1.868 / +2.461 ns | +0.489 / +1.868 / +2.461 ns | +0.294 / +1.301 / +1.804 ns | +0.294 / +1.301 / +1.805 ns |
-| hold, slow / typ / fast (`func`) | WNS >= 0 at 0.04 ns (base), 0.06 ns (flight) | +0.144 / +0.087 / +0.046 ns | +0.124 / +0.067 / +0.026 ns | +0.119 / +0.060 / +0.018 ns | +0.118 / +0.061 / +0.006 ns |
-| max transition, capacitance, fanout | constraints and Liberty | no pin over | no pin over | no pin over | no pin over |
-| worst core-net transition (`make core-slew`) | 1.2 ns (base), 0.8 ns (flight) | 0.931 ns | 0.743 ns | 1.014 ns | 0.722 ns |
-| workload power (sign-off) | <= 60.0 mW (134.4), <= 67.0 mW (150) | 58.16 mW | 58.15 mW | 64.84 mW | 64.84 mW |
-| bursts per second | >= 58,000 (134.4), >= 64,800 (150) | 60,264 | same RTL | 67,251 | same RTL |
-| last sample to `msg_tlast`, turnaround | <= 6,600, <= 6,900 cycles | 6,439, 6,696 | same RTL | 6,439, 6,696 | same RTL |
-| flight change | <= 4% added or resized, <= 2% moved | n/a | 2 added, 2 resized, 2 moved | n/a | 11 added, 0 resized, 0 moved |
-| equivalence, frozen parts, clock wires | proved, pass, the base's wires | n/a | pass; 0 of 1,139 clock nets differ | n/a | pass; 0 of 1,157 clock nets differ |
-| die, outline | 1.5:1; die <= 3,144,000 / 3,046,000 um2 | 2,137.44 x 1,425.06 um, 3,045,980 um2 | same | same die (set), 3,045,980 um2 | same |
-| LEF abstract against the other grade | equal (`make check-abstract`) | reference | same as base | 10 of 10 items equal | same as base |
-| starting utilization | 52% (+-1) | 51.93% | same | 51.93% | same |
-| cells | about 30,000 (estimate) | 43,703 synthesized, 47,811 placed | 47,813 | 43,703 synthesized, 47,699 placed | 47,710 |
-| insertion, register skew, slow (`make clock-report`) | <= 3.0 ns, <= 0.6 ns | 2.109 ns, 0.414 ns | 2.109 ns, 0.414 ns | 2.181 ns, 0.428 ns | 2.182 ns, 0.429 ns |
-| macro clock lead, slow | 0.4 to 0.6 ns (plan) | 0.453 to 0.569 ns | same tree | 0.445 to 0.559 ns | 0.444 to 0.559 ns |
-| hold buffers | < 10% of cell area | 0.64% (283) | 0.64% (283) | 0.90% (402) | 0.90% (404) |
-| DRC, LVS, antennas, routing | clean | 0 DRC, pass | pass | 0 DRC, pass | pass |
-| static IR drop | <= 3% per rail | 0.075% | 0.075% | 0.112% | 0.112% |
-| gate simulation, equivalence, RTL match, coverage | pass; 90% | pass | pass | pass | pass |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same RTL | 29 of 30, 19 of 20 | same RTL |
-| scan shift, four-state reset | nine chains; no unknown | pass, pass | pass | pass, pass | pass |
-| sign-off, `--record` / `--release` | SIGNOFF PASS | PASS / PASS (30) | PASS / PASS (31) | PASS / PASS (30) | PASS / PASS (31) |
+| target | limit | 134.4 MHz base | 134.4 MHz flight | 150 MHz base | 150 MHz flight | derivative base | derivative flight |
+|---|---|---|---|---|---|---|---|
+| setup, `clk` slow / typ / fast (`func`) | WNS >= 0 (7.440 / 6.667 ns); base keeps 0.27 ns for the flight | +0.433 / +1.610 / +2.274 ns | +0.368 ns slow (flow) | +0.346 / +1.343 / +1.834 ns | +0.210 ns slow (flow) | +0.431 / +1.804 / +2.405 ns | +0.431 / +1.804 / +2.405 ns |
+| hold, slow / typ / fast (`func`) | WNS >= 0 at 0.04 ns (base), 0.06 ns (flight) | +0.176 / +0.101 / +0.042 ns | +0.022 ns fast (flow) | +0.114 / +0.067 / +0.022 ns | +0.011 ns fast (flow) | +0.142 / +0.096 / +0.051 ns | +0.122 / +0.076 / +0.031 ns |
+| max transition, capacitance, fanout | constraints and Liberty | no pin over | not signed off | no pin over | not signed off | no pin over | no pin over |
+| workload power (sign-off) | <= 60.0 mW (134.4), <= 67.0 mW (150), <= 47.0 mW (derivative) | 58.20 mW | not signed off | 64.72 mW | not signed off | 42.68 mW | 42.68 mW |
+| bursts per second | >= 58,000, >= 64,800, >= 39,000 | 60,264 | same RTL | 67,251 | same RTL | 40,210 | same RTL |
+| last sample to `msg_tlast`, turnaround | <= 6,600, <= 6,900 cycles | 6,439, 6,696 | same RTL | 6,439, 6,696 | same RTL | 6,439, 6,696 | same RTL |
+| flight change | <= 4% added or resized, <= 2% moved | n/a | 9 added (ECO check) | n/a | 7 added (ECO check) | n/a | 1 added, 0 resized, 0 moved |
+| die | 1.5:1; <= 3,144,000 / 3,046,000 / 2,110,000 um2 | 2,137.44 x 1,425.06 um | same | same die (set) | same | 1,757.76 x 1,171.80 um, 2,059,743 um2 | same |
+| starting utilization | 52% (+-1) | 51.91% | same | 51.91% | same | 52.13% | same |
+| cells | about 30,000 (estimate) | 43,590 synthesized, 47,840 placed | | 43,590 synthesized, 47,692 placed | | 29,599 synthesized, 32,378 placed | 32,379 |
+| insertion, register skew, slow (`make clock-report`) | <= 3.0 ns, <= 0.6 ns | own check passes | own check passes | own check passes | own check passes | 1.851 ns, 0.368 ns | same tree |
+| macro clock lead, slow | 0.4 to 0.6 ns (plan) | own check passes | same tree | own check passes | same tree | 0.473 to 0.550 ns | same tree |
+| hold buffers | < 10% of cell area | 0.78% (348) | own check passes | 1.01% (450) | own check passes | 0.66% (200) | own check passes |
+| static IR drop | <= 3% per rail | 0.122% | not signed off | 0.090% | not signed off | 0.077% | 0.077% |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same RTL | 29 of 30, 19 of 20 | same RTL | 29 of 30, 19 of 20 | same RTL |
+| hand-off views (`make check-views`) | every check | pass | pass | pass | pass | pass | pass |
+| scan shift, four-state reset, unloaded cells | pass | pass | pass | pass | pass | pass | pass |
+| sign-off, `--record` / `--release` | SIGNOFF PASS | PASS / PASS (30) | killed (memory), rerun in progress | PASS / PASS (30) | killed (memory), rerun in progress | PASS / PASS (30) | PASS / PASS (31) |
 
-Runs: the sign-off runs of `rel5` with `--record` and with `--release` at f4f75a5 (runs/runs.rst,
-runs/release-1.2.rst, runs/signoff.csv), whose figures equal `rel4`'s at 7687e01; core-net
-transitions by `make core-slew` on the `rel5` extractions (doc/revision_tables.rst). Release 1.1
-had, at 134.4 MHz, setup +0.546 / +0.543 ns, hold +0.056 / +0.036 ns, worst core-net transition
-1.165 / 0.787 ns and 58.11 / 58.12 mW (base / flight, base11-3 and flight11-2).
+Runs: sign-off runs of `rel7` at f5265d8 (runs/runs.rst, runs/release-1.3.rst,
+runs/signoff.csv). Flight figures marked "flow" are the ECO's own check on the flow's extraction,
+not sign-off's. The revision tables (doc/revision_tables.rst) are still release 1.2's, since the
+grades' flights have no sign-off run of release 1.3 yet.
+
+![routed layout, derivative base of rel7](runs/routed-2e.png)
+
+The 134.4 MHz and 150 MHz bases of `rel7`: runs/routed.png, runs/routed-150.png.
+
+## Release 1.3: what changed and why
+
+- **Two-engine derivative** (`design_2e.json`, `signoff/aisd_2e*.toml`, `flow/settings_2e.tcl`,
+  `make ... CONFIG=aisd_2e`). The top takes `NUM_ENGINES` from the design file's define
+  `AISD_NUM_ENGINES`; synthesis, the four-state run and the floorplan check take the count from
+  the design file of the configuration. The bench's throughput floor follows the engine count
+  (58,000 for three, 39,000 for two), its one change. Two stacked slices in a 1,757.76 x 1,171.80
+  um die: of two arrangements placed and globally routed, the one with sample and demod A north
+  and frame, demod B and extrinsic south had 1.0% shorter wires and 0.13 ns more setup at global
+  route (specification, section Two-engine derivative).
+- **No cell drives nothing** (H1). Synthesis now drops the packer's keep after mapping, which
+  removes 113 cells; the packer was proved equivalent to release 1.2's, and the grades' netlists
+  are otherwise unchanged. Scan stitching removes buffers that placement had put on a flop's own
+  scan input (2 in the derivative). `make check-unloaded` fails on any such cell.
+- **Pin edge bands hold the delay cells** (H2): opened at hold repair, they take the delay cells
+  at the macro inputs (23, 29 and 19 in the three designs).
+- **Database bytes** (H3): runs/odb-bytes.rst. The difference is OpenROAD's pin-access bookkeeping,
+  and changes no wire, timing or sign-off figure.
+- **Floorplan scripts** take macro rows from each configuration's settings (J2).
 
 ## Release 1.2: what changed and why
 
@@ -125,23 +141,22 @@ Power at 150 MHz is 64.84 mW against the 67.0 mW goal, 11.5% over the 134.4 MHz 
 ## Open items and weak points
 
 The list of open items is tb/pending, which holds only the locked row `*`: nothing that `signoff`
-judges is open in release 1.2. These are not judged by `signoff`, or are judged only in part:
+judges is open in release 1.3. These are not judged by `signoff`, or are judged only in part:
 
-- `make core-slew` counts apart the cell outputs whose net has no other pin: 40 on the 150 MHz
-  base of `rel2` and on every revision of `rel4` and `rel5`, gates whose loads synthesis removed
-  but kept the cells (packer `go_` and `stop_` nets). They drive nothing, so they carry no
-  transition to judge; they cost area and leakage, and they fail `make check-views` (below).
+- The synthesized netlists keep 18 read-data flip-flops of each sample macro whose bits the engine
+  never reads (3:0, 13:10 and 31:22 of the sample word): 54 in the grades, 36 in the derivative.
+  The macro wrapper's hierarchy hides them from synthesis, and scan stitching joins them into the
+  chains, so `make check-unloaded` passes on the final databases, which it reads. Run on a
+  synthesized netlist (`UNLOADED_SOURCES=build/aisd/1_synth.v`) it counts them and fails.
+  Removing them changes the RTL's wrapper and the grades' netlists, and was not done.
 - Port paths are the one place where the flow's timing and sign-off's still differ: by up to
   52.6 ps on setup and 4.4 ps on hold on the 1.1 base, because the flow, with both corners in one
   session, picks another reference register for the port budgets than sign-off does at one corner.
   The route repair's 0.33 ns setup margin covers that gap on top of the flight margin.
-- The last route round repairs nothing: it measures and stops. The 150 MHz base of `rel5` left it
-  at +0.294 ns of setup in the flow, under the repair's 0.33 ns aim, though over the 0.27 ns
-  flight margin at sign-off (+0.294 ns).
+- The last route round repairs nothing: it measures and stops, so a base can end under the
+  repair's 0.33 ns aim.
 - A port budget is referenced to the register at the mean clock arrival, so every trim that moves
-  the mean later takes setup from the input ports and gives it to the outputs; `msg_tready` was the
-  150 MHz grade's worst path in `rel3` for that reason (+0.173 ns; +0.373 ns in `rel4`, where the
-  soft output is the worst at +0.294 ns).
+  the mean later takes setup from the input ports and gives it to the outputs.
 - The flight ECO cannot upsize a register or a clock buffer, since the clock wires are kept; their
   nets are buffered instead.
 - Mutants 12 (demod A's bit mask held at 1) and 107 (the check's `start` term) survive and are
@@ -152,16 +167,18 @@ judges is open in release 1.2. These are not judged by `signoff`, or are judged 
 - `equiv` and `rtl` compare the functional mode; shift rests on the scan shift simulation, which
   checks the chains' connection and order, not their timing.
 - DRC ran without the density rules; the chip fills (doc/integration.rst).
-- **`make check-views` fails on all four revisions of `rel5`**, on SPEF coverage at each corner:
-  the 40 packer gates above drive nets with no wire, which the SPEF cannot annotate, and the
-  check allows that only for the 33 inputs that nothing reads. The other 57 of its 60 checks pass
-  on each revision (models within 0.5 ps of the full netlist, hand-off constraints within 1 ps,
-  netlists linking, LEF equal to the database's and the same file in all four). Removing the gates
-  changes the netlist and needs a new run of both grades; it was not made. The integration notes'
-  figures from views (setup and hold with the views) are still those of release 1.1.
+- The pin edge bands hold the delay cells at the macro inputs since release 1.3, but the flow
+  puts only 19 to 29 delay cells there at hold repair, far fewer than the 650 that the plan
+  budgeted, so the bands stay under 3% full (runs/release-1.3.rst, section H2).
+- `make picture` rebuilds the stages that it reads when the settings that it is given differ
+  from those of the folder; run on one arrangement's folder with another's settings, it overwrote
+  that folder's placement (runs/release-1.3.rst).
+- The databases of two runs at the same commit and thread count can differ in the bytes of
+  OpenROAD's pin-access bookkeeping, with equal DEF, netlist, GDS and sign-off figures
+  (runs/odb-bytes.rst), so repeated runs are compared by their DEF and netlist.
+- The derivative's power goal (47.0 mW) rests on both engines drawing the busiest engine's power;
+  the workload keeps the second engine busy for less, and the base draws 42.68 mW.
 - The shift mode's flow-against-sign-off gap and the typical corner's were not measured.
-- The floorplan's 50% band along each macro pin edge is a hard blockage to the detailed placer,
-  so the band is empty after placement.
 - The tie sharing checks its wire length before legalization, and static timing cannot check tie
   nets, whose cells have no arcs.
 - The locked size of 60,000 cells does not match the 30,000 estimate of the plan, and the bench's
@@ -170,7 +187,9 @@ judges is open in release 1.2. These are not judged by `signoff`, or are judged 
 ## RTL freeze
 
 The RTL is frozen at commit 9623e1e. A later RTL change needs a reason from a report, a review
-or a failing test, and names it in its commit message.
+or a failing test, and names it in its commit message. The one change since is the top's
+`AISD_NUM_ENGINES` define for the two-engine derivative (commit 332c9ff), which leaves the default
+of three engines and the grades' netlists as they were.
 
 ## Documents
 
@@ -190,17 +209,21 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It regenerates the test cases and compares them with the committed ones, runs
-`signoff run signoff/aisd.toml --only lock,design,bench,coverage,mutants`, takes the design
+`signoff run signoff/aisd.toml --only lock,design,bench,coverage,mutants` and the derivative's
+`signoff run signoff/aisd_2e.toml --only lock,design,bench`, takes the design
 through synthesis, floorplan, power grid, placement and scan stitching, checks the placed design
 against the floorplan and scan targets, and runs `signoff run --early` on the placed database.
 
-`make signoff` builds both grades side by side from a clean checkout, each base and its flight
-ECO on 8 threads, runs every sign-off check on the four configurations side by side
-(signoff/aisd.toml, aisd_flight.toml, aisd_150.toml and aisd_150_flight.toml, 4 threads each),
-then the project's own checks on each grade and `make check-abstract`; from an empty build folder
-it took 2 h 12 min on 15 cores (`rel5`). `signoff run signoff/CONFIG.toml --release` then compares
-each configuration with the locked files. `make ... CONFIG=aisd_150` runs any flow, ECO or check
-target on the 150 MHz grade (build/aisd_150, build/aisd_150_flight). `signoff` is the sign-off;
+`make signoff` builds both grades and the derivative side by side from a clean checkout, each
+base and its flight ECO on 5 threads (CPUs 0-4, 5-9 and 10-14), runs every sign-off check on the
+six configurations (signoff/aisd.toml, aisd_flight.toml, aisd_150.toml, aisd_150_flight.toml,
+aisd_2e.toml and aisd_2e_flight.toml, 4 threads each), then the project's own checks and the
+views of every revision and `make check-abstract`; from an empty build folder it took
+more than the 1 h 41 min of the flows on 15 cores (`rel7`). `signoff run signoff/CONFIG.toml --release` then compares
+each configuration with the locked files. `make ... CONFIG=aisd_150` or `CONFIG=aisd_2e` runs any
+flow, ECO or check target on the 150 MHz grade (build/aisd_150, build/aisd_150_flight) or the
+derivative (build/aisd_2e, build/aisd_2e_flight). The engine count, sources and defines come from
+the design file that the configuration names (`scripts/design_file.py`). `signoff` is the sign-off;
 only its SIGNOFF PASS signs a revision off. The own checks judge what it does not: the scan chains, unknowns after reset, the floorplan,
 clock and hold budgets of the plan, and for the flight the grid, macro places and clock tree
 topology against the base.
@@ -209,22 +232,23 @@ topology against the base.
 |---|---|
 | `make cases` | regenerates tests/cases/ from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow stages, each saving its database under build/aisd/ and rerun when its inputs' content changes |
-| `make check-floorplan` | utilization (52%), outline (1.5:1), keep-outs, pin sides, macro orientation, scan flops, routing layers |
+| `make check-floorplan` | utilization (52%), outline (1.5:1), keep-outs, pin sides, macro orientation and rows, scan flops, routing layers; `FLOORPLAN_BREAK=1` turns a macro upright in memory |
 | `make clock-report` | insertion delay, register skew and macro clock lead, slow and fast corners; `MACRO_LEAD="LOW HIGH"` narrows the lead's range |
 | `make hold-share` | hold cells' share of the cell area (under 10%) |
 | `make scan-shift` | shifts a pattern through all nine scan chains on `6_final.v` (Icarus); `SCAN_BREAK=N` breaks chain N in a copy |
 | `make xreset` | four-state simulation from reset; no control output may be unknown; `XRESET_BREAK=1` removes a reset in a copy |
-| `make own-checks` | the five checks above |
+| `make check-unloaded` | cells whose outputs reach no pin or port in the final database (`UNLOADED_SOURCES` for others) |
+| `make own-checks` | the six checks above |
 | `make flight` | the flight revision: the timing ECO of eco/ on the base's routed database, into build/aisd_flight/ |
 | `make check-frozen` | grid, macro places and clock tree topology of the flight against the base; `FROZEN_BREAK=1` moves a macro in a copy |
 | `make check-clock-wires` | every clock net of the flight on the base's wires |
 | `make core-slew` | worst core-net transition of a revision at every mode and corner, on a sign-off run's extraction (`CORE_SLEW_CONFIG`, `CORE_SLEW_ODB`, `CORE_SLEW_SIGNOFF`) |
-| `make own-checks-flight` | check-frozen, clock-report, hold-share and scan-shift on the flight revision (the four-state run reads the RTL, which both share) |
+| `make own-checks-flight` | check-frozen, clock-report, hold-share, scan-shift and check-unloaded on the flight revision (the four-state run reads the RTL, which both share) |
 | `make views`, `make check-views` | hand-off views of each revision under build/views/ and their checks (doc/integration.rst, section Views) |
 | `make check-abstract` | the 150 MHz grade's LEF abstract against the 134.4 MHz grade's; `ABSTRACT_BREAK=PIN` moves a pin in the candidate |
 | `make timing-classes` | setup slack by class on a sign-off run's extraction, with any grade's constraints (`CLASS_SDC`, `CLASS_SIGNOFF`) |
 | `make hold-gap` | the flow's slack against sign-off's, endpoint by endpoint (`GAP_SIDE`, `GAP_CORNER`, `GAP_BUILD`) |
-| `make signoff` | both grades and both revisions built, every sign-off check on the four configurations, then the own checks |
+| `make signoff` | both grades and the derivative in both revisions built, every sign-off check on the six configurations, then the own checks and views |
 | `make picture PICTURE_STAGE=6_final` | layout picture of a stage |
 
 Each own check was seen to fail on a bad input (runs/route-2.rst). `python3 model/stats.py`
