@@ -6,7 +6,7 @@ THREADS ?= 8
 PYTHON ?= python3
 SIGNOFF_THREADS ?= 4
 
-.PHONY: all picture cases cases-check bench ci ci-signoff ci-derivative ci-early grades signoff own-checks own-checks-flight clean
+.PHONY: all picture cases cases-check bench ci ci-signoff ci-derivative ci-early ci-presetn grades signoff own-checks own-checks-flight clean
 
 all: place
 
@@ -45,13 +45,18 @@ ci-early: place
 ci-derivative:
 	signoff run signoff/aisd_2e.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_2e
 
-ci: cases-check ci-signoff ci-derivative place check-floorplan ci-early
+# presetn's assertion on the synthesized netlist, and the same check seen to fail on a broken copy
+ci-presetn: synth
+	$(MAKE) --no-print-directory check-presetn PRESETN_NETLIST=$(BUILD)/1_synth.v
+	$(MAKE) --no-print-directory check-presetn-break PRESETN_NETLIST=$(BUILD)/1_synth.v
+
+ci: cases-check ci-signoff ci-derivative place check-floorplan ci-early ci-presetn
 
 # both grades and the derivative, each in its base and flight revision, built from scratch side by
 # side, every sign-off check on the six configurations, then the project's own checks on each;
 # signoff's verdicts and the own checks' results are all printed, and any failure fails the target
-OWN_CHECKS = check-floorplan clock-report hold-share scan-shift xreset check-unloaded
-FLIGHT_CHECKS = check-frozen clock-report hold-share scan-shift check-unloaded
+OWN_CHECKS = check-floorplan clock-report hold-share scan-shift xreset check-unloaded check-presetn
+FLIGHT_CHECKS = check-frozen clock-report hold-share scan-shift check-unloaded check-presetn
 GRADES = aisd aisd_150 aisd_2e
 SIGNOFF_CONFIGS = aisd aisd_flight aisd_150 aisd_150_flight aisd_2e aisd_2e_flight
 GRADE_THREADS = 5

@@ -164,3 +164,26 @@ check-unloaded:
 	  $(FLOW_ENV) UNLOADED_SOURCE=$$source taskset -c $(FLOW_CPUS) $(OPENROAD) -no_init -exit scripts/unloaded_cells.tcl \
 	    > $(BUILD)/logs/unloaded.$$(basename $$source).log 2>&1; tail -n 1 $(BUILD)/logs/unloaded.$$(basename $$source).log; \
 	  grep -q "^pass unloaded_cells" $(BUILD)/logs/unloaded.$$(basename $$source).log || status=1; done; exit $$status
+
+# registers that an asynchronous assertion of presetn reaches may feed no register's data, enable or
+# clock-gate input (interface specification, section Resets); on the final netlist by default, on
+# the synthesized one with PRESETN_NETLIST=$(BUILD)/1_synth.v. PRESETN_BREAK=1 puts the interface
+# reset's loads back on the synchronizer's output first, and the check must then fail.
+PRESETN_NETLIST ?= $(BUILD)/6_final.v
+PRESETN_BREAK ?=
+
+.PHONY: check-presetn check-presetn-break
+check-presetn:
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@PRESETN_NETLIST=$(PRESETN_NETLIST) PRESETN_LIBS="$(CLASS_LIBERTY)" PRESETN_TOP=aisd \
+	  PRESETN_REPORT=$(BUILD)/reports/presetn.$(notdir $(PRESETN_NETLIST))$(if $(PRESETN_BREAK),.break).tsv $(if $(PRESETN_BREAK),PRESETN_BREAK=1) \
+	  taskset -c $(FLOW_CPUS) sta -no_init -no_splash -exit scripts/check_presetn.tcl \
+	  > $(BUILD)/logs/presetn.$(notdir $(PRESETN_NETLIST))$(if $(PRESETN_BREAK),.break).log 2>&1; status=$$?; \
+	  grep "^check-presetn" $(BUILD)/logs/presetn.$(notdir $(PRESETN_NETLIST))$(if $(PRESETN_BREAK),.break).log; \
+	  grep -q "^check-presetn: PASS" $(BUILD)/logs/presetn.$(notdir $(PRESETN_NETLIST))$(if $(PRESETN_BREAK),.break).log && exit $$status; exit 1
+
+# the check on a bad input: it passes only when the broken netlist fails
+check-presetn-break:
+	@if $(MAKE) --no-print-directory check-presetn PRESETN_BREAK=1 PRESETN_NETLIST=$(PRESETN_NETLIST); then \
+	  echo "check-presetn-break: FAIL: the check passed a netlist with presetn's assertion reaching the request"; exit 1; \
+	else echo "check-presetn-break: PASS: the check failed the broken netlist"; fi

@@ -38,10 +38,20 @@ module aisd_regs #(
   localparam [1:0] STATE_IDLE = 2'd0;
   localparam [1:0] STATE_QUEUE = 2'd1;
   localparam [1:0] STATE_WAIT = 2'd2;
-  localparam [1:0] STATE_SETTLE = 2'd3;
 
   // wait limit, 32 pclk cycles from the setup phase
   localparam [4:0] TIMEOUT = 5'd30;
+
+  // The pclk reset status (prst_n) falls as soon as presetn does. The registers that decide and
+  // feed the load of the request and the access word, which presetn does not clear, take it only
+  // through interface_run, its sample at a pclk edge, as a synchronous reset: an assertion between
+  // two edges then changes none of their inputs, and the sample has a whole pclk cycle to settle
+  // before they read it. Their first edge out of reset is the fourth pclk edge after presetn rises.
+  reg interface_run;
+
+  always @(posedge pclk) begin
+    interface_run <= prst_n;
+  end
 
   // apb inputs
   reg psel_q;
@@ -49,8 +59,8 @@ module aisd_regs #(
   reg [5:0] paddr_q;
   reg [3:0] pwdata_q;
 
-  always @(posedge pclk or negedge prst_n) begin
-    if (!prst_n) begin
+  always @(posedge pclk) begin
+    if (!interface_run) begin
       psel_q <= 1'b0;
       pwrite_q <= 1'b0;
       paddr_q <= 6'd0;
@@ -74,8 +84,8 @@ module aisd_regs #(
     .rst_out_n(clk_ready)
   );
 
-  always @(posedge pclk or negedge prst_n) begin
-    if (!prst_n) begin
+  always @(posedge pclk) begin
+    if (!interface_run) begin
       clk_down <= 1'b1;
     end else begin
       clk_down <= ~clk_ready;
@@ -160,18 +170,16 @@ module aisd_regs #(
         end
       end
       default: begin
-        if (timer == 5'd1) begin
-          state_next = STATE_IDLE;
-        end
+        state_next = STATE_IDLE;
       end
     endcase
   end
 
-  // the acknowledge synchronizer restarts from 0 with presetn, so no request
-  // starts before it has sampled the real acknowledge twice (settle state)
-  always @(posedge pclk or negedge prst_n) begin
-    if (!prst_n) begin
-      state <= STATE_SETTLE;
+  // the acknowledge synchronizer is not cleared by presetn: it follows the acknowledge through a
+  // pclk reset, so a request may start as soon as the interface leaves reset
+  always @(posedge pclk) begin
+    if (!interface_run) begin
+      state <= STATE_IDLE;
       timer <= 5'd0;
     end else begin
       state <= state_next;
@@ -187,8 +195,8 @@ module aisd_regs #(
   reg error_q;
   reg [31:0] rdata_q;
 
-  always @(posedge pclk or negedge prst_n) begin
-    if (!prst_n) begin
+  always @(posedge pclk) begin
+    if (!interface_run) begin
       ready_q <= 1'b0;
       ready_last <= 1'b0;
       error_q <= 1'b0;
@@ -201,8 +209,9 @@ module aisd_regs #(
     end
   end
 
-  assign apb_pready = ready_q;
-  assign apb_pslverr = error_q;
+  // low while presetn is asserted, with or without pclk
+  assign apb_pready = ready_q & prst_n;
+  assign apb_pslverr = error_q & prst_n;
   assign apb_prdata = rdata_q;
 
   // request, cleared only by the clk domain reset so that presetn never
@@ -232,7 +241,7 @@ module aisd_regs #(
 
   aisd_sync u_ack_sync (
     .clk(pclk),
-    .rst_n(prst_n),
+    .rst_n(1'b1),
     .d(acknowledge),
     .q(acknowledge_sync)
   );

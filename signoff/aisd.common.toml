@@ -36,7 +36,7 @@ reason = "asserted asynchronously and released through the clk reset synchronize
 scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
-reason = "asserted asynchronously and released through the pclk reset synchronizer"
+reason = "asserted asynchronously and released through the pclk reset synchronizer; of what the synchronizer clears at once, only apb_pready and apb_pslverr are outputs, and the APB interface's registers take the reset status as a synchronous reset from its sample at a pclk edge (make check-presetn)"
 
 [[crossing]]
 scheme = "reset"
@@ -47,7 +47,7 @@ reason = "the clk domain's reset status enters pclk as the asynchronous reset of
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.word_write_reg", "u_regs.word_select[*]_reg", "u_regs.word_data[*]_reg"]
-reason = "access word, held from before the request rises until the acknowledge is seen; the clk side reads it only while the synchronized request is high"
+reason = "access word, loaded with the request at a pclk edge from registers that change only at pclk edges, presetn included, and held from before the request rises until the acknowledge is seen; the clk side reads it only while the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
