@@ -50,9 +50,11 @@ set_output_delay {*}$pclk_outside -min 0.0 $pclk_outputs
 set_max_delay 6.667 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
 # as above, pclk to clk
 set_max_delay 6.667 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
-# Test mode bypasses the reset synchronizers, so rst_n reaches the pclk registers directly. The
-# tester holds it high while shifting and drives both clocks at 40 ns, so it is timed to them
-# as an input, with the budget that it has towards clk.
+# Test mode bypasses the reset synchronizers, so rst_n reaches three pclk registers directly: the
+# two flip-flops of the pclk synchronizer of the clk reset status and the request flip-flop. Its
+# recovery there is timed, as an input of clk with the budget that it has towards clk. Its removal
+# there is not: the hold false path from clk to pclk below covers it. It needs no timing, because
+# the tester holds rst_n high for the whole shift, so no release of rst_n meets a pclk edge.
 # hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # as above, pclk to clk
