@@ -41,13 +41,16 @@ Port             Dir  Width  Clock   Edge    Function
 
 ``scan_en`` and ``test_mode`` are 0 in functional operation. Input delays: ``smp_*`` 3.3 ns,
 ``msg_tready`` 3.7 ns, ``apb_*`` 8.0 ns; output delays: ``smp_ready`` 3.3 ns, ``msg_*`` 3.7 ns,
-``apb_*`` 8.0 ns. Every such port is registered at the boundary.
+``apb_*`` 8.0 ns. Every such port is registered at the boundary; ``apb_pready`` and ``apb_pslverr``
+pass one gate after their flip-flops, which holds them low while the ``pclk`` reset status is
+asserted.
 
 Sample stream
 -------------
 
 A word moves when ``smp_valid`` and ``smp_ready`` are both high at a rising edge of ``clk``.
-``smp_ready`` is a register output and may be high while ``smp_valid`` is low.
+``smp_ready`` is a register output and may be high while ``smp_valid`` is low. ``smp_valid``
+may fall, and ``smp_data`` change, before the word moves.
 
 =======  =========  ===============================================================
 Bits     Field      Meaning
@@ -64,7 +67,8 @@ Bits     Field      Meaning
 A burst is the words from one with ``first`` to the next with ``last`` (a single word may carry
 both), 1 to 256 words, one symbol each. The tag of a burst (channel and beam) is taken from its
 first word. Bursts are handed to the engines in arrival order and numbered from 0, modulo 256,
-counting only bursts that reach an engine.
+counting only bursts handed to an engine. A burst is handed to its engine one ``clk`` cycle after
+the loader takes its last word.
 
 Malformed input is dropped and counted in MALFORMED:
 
@@ -74,22 +78,27 @@ Case                                                     Outcome
 ``first`` while a burst is open                          open burst dropped and counted; the new
                                                          word starts a burst at symbol 0
 257th word of a burst without ``last``                   burst dropped and counted; words up to
-                                                         its ``last`` discarded
+                                                         its ``last`` (or a word with ``first``,
+                                                         which starts a burst) discarded
 words with no burst open and without ``first``           discarded up to the next ``last`` (or a
                                                          word with ``first``); counted once
 =======================================================  =======================================
 
-``smp_ready`` is low while ``rst_n`` is asserted, low between bursts while no engine is free or
-``enable`` is 0, and low from the cycle after a word is accepted that no engine can take until an
-engine takes it. Words accepted are never lost: when a ``first`` ends an open burst and no other
-engine is free, one more word can be accepted before ``smp_ready`` falls.
+``smp_ready`` is low while ``rst_n`` is asserted. Otherwise it is registered from the loader's
+state, which follows the port by a cycle, and by more while words wait. It is low from the second
+cycle after a word is accepted that no engine can take until an engine takes it, and between
+bursts, as the loader sees them, while no engine is free or ``enable`` is 0. Otherwise it is high:
+inside a burst, while stray words or the rest of an over-long burst are discarded, and between
+bursts with an engine free and ``enable`` 1. Up to two words can therefore be accepted that no
+engine can take yet; they wait, and words accepted are never lost.
 
 Message stream
 --------------
 
 A word moves when ``msg_tvalid`` and ``msg_tready`` are both high at a rising edge of ``clk``.
 Once ``msg_tvalid`` is high, it and ``msg_tdata`` and ``msg_tlast`` hold until the word moves.
-``msg_tvalid`` is low while ``rst_n`` is asserted.
+``msg_tvalid`` is low while ``rst_n`` is asserted. ``msg_tvalid`` may be low between the words
+of a message.
 
 A message is one header word then ``ceil(P/32)`` payload words (1 to 7), with ``msg_tlast`` on
 the last payload word. Only bursts whose CRC passed give a message.
@@ -137,11 +146,16 @@ Address   Name         Access  Reset         Fields
 ``cap`` is clamped when written: 0 is stored as 1 and 7 as 6, and the stored value reads back.
 ``enable`` = 0 stops the loader from starting a new burst; bursts already loaded or loading
 finish. ENGINES bits 7:4 read ``NUM_ENGINES`` (3, or 2 in a two-engine build, reset value
-0x00000020). The counters are 32 bits, wrap at 2\ :sup:`32` and are cleared by ``rst_n``.
+0x00000020). An engine is busy while it holds a burst: from the burst's first word until the
+packer has taken its last word into the output buffer (no later than one ``clk`` cycle after the
+transfer with ``msg_tlast``), its failure is counted or the burst is dropped. The counters are 32
+bits, wrap at 2\ :sup:`32` and are cleared by ``rst_n``. Each counter counts its event within
+four ``clk`` cycles (MESSAGES from the transfer with ``msg_tlast``).
 
-Every APB input is registered before use and every APB output comes from a flip-flop, so every
-access has at least one wait state. ID and STATUS are served on the ``pclk`` side with exactly one
-wait state, whatever the ``clk`` domain is doing. CTRL, ENGINES and the
+Every APB input is registered before use and every APB output comes from a flip-flop (through
+the gate above for ``apb_pready`` and ``apb_pslverr``), so every access has at least one wait
+state. ID and STATUS are served on the ``pclk`` side with exactly one
+wait state, whatever the ``clk`` domain is doing (after ``presetn``, see Resets). CTRL, ENGINES and the
 counters live in the ``clk`` domain: an access to them waits for a four-phase handshake, about
 two ``clk`` and four ``pclk`` cycles. A read returns a snapshot of the register taken in one
 ``clk`` cycle, so a counter read while it counts returns either the old or the new value, and
@@ -152,15 +166,17 @@ An access ends with ``apb_pready`` and ``apb_pslverr`` both high, and ``apb_prda
 
 * it addresses no register, or writes a read-only one (one wait state, no effect);
 * it needs the ``clk`` domain and the ``clk`` reset status (STATUS bit 0) is asserted at any
-  point from its setup phase until two ``pclk`` cycles before ``apb_pready`` rises, including an
-  access that starts while ``rst_n`` is low, or after ``rst_n`` rose but before ``clk`` has run
-  two edges;
+  point from the first cycle of its access phase until two ``pclk`` cycles before ``apb_pready``
+  rises, including an access that starts while ``rst_n`` is low, or after ``rst_n`` rose but
+  before ``clk`` has run two edges;
 * it needs the ``clk`` domain and no acknowledge arrives within 32 ``pclk`` cycles of its setup
-  phase (``clk`` stopped).
+  phase (``clk`` stopped); it then ends with 32 wait states.
 
 The response is decided from the status sampled two ``pclk`` edges before ``apb_pready`` rises,
 so a reset that falls in the last two ``pclk`` cycles of an access may end it without
 ``apb_pslverr``. The data it returns is then a whole value from before the reset, never a mix.
+An access refused for the ``clk`` reset status ends with one wait state when the status is set in
+its first access-phase cycle, and otherwise at the second ``pclk`` edge after the status is set.
 
 A CTRL write that ends in error may or may not have taken effect; read CTRL back to find out.
 A CTRL write is never applied in part.
@@ -181,9 +197,14 @@ engines finish in the same cycle             round robin, engine 0 first after r
                                              starts at symbol 0
 several counter events in one cycle          each counter adds all of them (for example two
                                              engines failing together add 2 to FAILED)
-``rst_n`` during an APB access               the access ends with ``apb_pslverr``; CTRL reads
-                                             its reset value afterwards
-``presetn`` during a CTRL write              the write takes effect entirely or not at all
+``rst_n`` during an APB access               the access ends with ``apb_pslverr``, unless it
+                                             falls in the access's last two ``pclk`` cycles
+                                             (see Register map); CTRL reads its reset value
+                                             afterwards
+``presetn`` during a CTRL write              the write takes effect entirely or not at all,
+                                             before any later access is served
+CTRL write of ``enable`` as a burst's first  the burst starts, or waits until ``enable`` is 1;
+word arrives                                 the order is free
 ``rst_n`` during a message                   the message is lost; ``msg_tvalid`` falls
 ``rst_n`` during a burst on ``smp_*``        ``smp_ready`` falls; the burst is lost
 ===========================================  =================================================
@@ -192,7 +213,15 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` must each be held low for at least 40 ns. Either may be asserted
-alone, at any time, with or without its clock running. What each does is given in the plan's
-section on resets. After ``rst_n`` rises, ``smp_ready`` rises after the ``clk`` reset synchronizer
-releases (within three ``clk`` edges); after ``presetn`` rises, APB accesses are served after the
-``pclk`` reset synchronizer releases (from the third ``pclk`` edge).
+alone, at any time, with or without its clock running. What each does is given in the decoder
+specification, section Resets. After ``rst_n`` rises, ``smp_ready`` rises after the ``clk`` reset synchronizer
+releases (within four ``clk`` edges). After ``presetn`` rises, an access whose setup phase is
+sampled at the fourth ``pclk`` edge after ``presetn`` rises, or later, has its usual wait states,
+and one under way before then ends as if its setup phase had been sampled at the fourth.
+
+``presetn`` is asserted asynchronously, and ``apb_pready`` and ``apb_pslverr`` are low from then
+on, with or without ``pclk``. The rest of the APB interface takes it at a ``pclk`` edge: its
+registers are cleared at the second ``pclk`` edge after ``presetn`` falls (the third if the fall
+meets the first), so an access that the assertion interrupts has either started its ``clk``
+access whole, which then takes effect, or not at all. With ``pclk`` stopped they are cleared at
+the second edge once it runs.

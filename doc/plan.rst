@@ -433,18 +433,20 @@ Loader
 ------
 
 ``smp_ready`` is a register, and the input word is captured in a register whose only logic is
-its load enable. A word accepted while no engine can take it (the first word of a burst with no
-free engine, or with ``enable`` = 0) waits, and ``smp_ready`` is low from the next cycle until an
-engine takes it. Between bursts, ``smp_ready`` is also low while no engine is free or ``enable``
-is 0. A ``first`` that ends an open burst while no other engine is free frees that burst's engine
-at once; one more word can then be accepted before ``smp_ready`` falls, and it waits in a second
-register, so no word is ever lost. A word with ``first`` claims the lowest-index free engine and is written at address 0.
+its load enable. The loader acts on each word in the cycle after it moves, or when the words
+before it have been taken, and ``smp_ready`` is registered from the loader's state, as the
+interface specification, section Sample stream, gives it: low from the second cycle after a word
+is accepted that no engine can take until an engine takes it, and between bursts, as the loader
+sees them, while no engine is free or ``enable`` is 0. A word accepted while no engine can take
+it (the first word of a burst with no free engine, or with ``enable`` = 0) waits, and so can one
+more, in a second register, so no word is ever lost. A ``first`` that ends an open burst frees
+that burst's engine at once. A word with ``first`` claims the lowest-index free engine and is written at address 0.
 Later words go to the next address. A word with ``last`` hands the burst over with its length, its
 tag (from the first word) and its burst number, which counts bursts handed over, modulo 256.
 
 A burst is dropped and counted as malformed when a word with ``first`` arrives while it is open
 (the new word starts a new burst), or when it grows past 256 words; the rest of a burst that grew
-too long is discarded up to its ``last``. Words that arrive with no burst open and without
+too long is discarded up to its ``last`` (or a word with ``first``, which starts a burst). Words that arrive with no burst open and without
 ``first`` are discarded up to the next ``last``, and each such run counts once as malformed. The
 loader never accepts a word while ``rst_n`` is asserted.
 
@@ -530,19 +532,33 @@ Reset        What it alone does                                                 
              ``smp_ready`` and ``msg_tvalid`` are low while it is asserted. The
              ``pclk`` side sees the ``clk`` domain in reset and ends any access
              that needs it with ``apb_pslverr``.
-``presetn``  clears the APB interface only. ``apb_pready`` is low while it is        40 ns
-             asserted. No setting changes; a CTRL write that it interrupts either
-             takes effect entirely or not at all.
+``presetn``  clears the APB interface only. ``apb_pready`` and ``apb_pslverr`` are    40 ns
+             low while it is asserted. No setting changes; a CTRL write that it
+             interrupts either takes effect entirely or not at all.
 ===========  ======================================================================  ===========
 
 Both are asserted asynchronously and released through a two-flop synchronizer of their own
-domain. ``rst_n`` also drives the ``clk`` domain's reset status into ``pclk``: the output of the
+domain. The ``pclk`` synchronizer's output, the ``pclk`` reset status, holds ``apb_pready`` and
+``apb_pslverr`` low at once through a gate after their flip-flops. The APB interface's registers,
+which decide and feed the load of the request and the access word, take it only through its
+sample at a ``pclk`` edge (``interface_run``), as a synchronous reset: an assertion between two
+edges then changes no input of the request or the access word, which ``presetn`` does not clear,
+and the sample has a whole ``pclk`` cycle to settle before the registers read it. They are cleared
+at the second ``pclk`` edge after ``presetn`` falls (the third if the fall meets the first; the
+second once ``pclk`` runs, if it was stopped), and take their first step out of reset at the
+fourth ``pclk`` edge after it rises. The acknowledge synchronizer on ``pclk`` is not cleared by
+``presetn``: it follows the acknowledge through a ``pclk`` reset, so a request may start as soon
+as the interface is released. ``rst_n`` also drives the ``clk`` domain's reset status into ``pclk``: the output of the
 ``clk`` reset synchronizer enters an ``aisd_rst_sync`` on ``pclk``, so the status is asserted
 as soon as ``rst_n`` falls and released two ``pclk`` edges after the ``clk`` side is released.
 With ``clk`` stopped the status stays asserted after ``rst_n`` rises. The minimum of 40 ns is two
-``pclk`` periods and more than five ``clk`` periods: every flip-flop is cleared asynchronously,
-and the status has been asserted for at least two ``pclk`` edges before the APB side can act on
-it. ``test_mode`` bypasses both synchronizers.
+``pclk`` periods and more than five ``clk`` periods: every other flip-flop with a reset is cleared
+asynchronously, the APB interface is cleared for at least two ``pclk`` edges however short the
+pulse, and the status has been asserted for at least two ``pclk`` edges before the APB side can
+act on it. ``test_mode`` bypasses both synchronizers. ``make check-presetn`` traces every timing
+path from ``presetn``, through logic and through the clear arcs of flip-flops, in functional mode,
+and fails if one ends at the data, enable or clock-gate input of a flip-flop that the same
+assertion does not clear, other than ``interface_run``.
 
 Crossings
 ~~~~~~~~~
@@ -552,12 +568,19 @@ Crossing                         Scheme                   Note
 ===============================  =======================  =========================================
 ``req`` (``pclk`` to ``clk``)    two-flop synchronizer    level request of a ``clk`` access
 ``ack`` (``clk`` to ``pclk``)    two-flop synchronizer    level acknowledge
-access word (write, select,      held data                stable from before ``req`` rises until
-write data)                                               after ``ack`` is seen; not cleared by
+access word (write, select,      held data                loaded with ``req`` at a ``pclk`` edge
+write data)                                               from registers that change only at
+                                                          ``pclk`` edges, ``presetn`` included;
+                                                          stable from before ``req`` rises until
+                                                          after ``ack`` is seen; not cleared by
                                                           ``presetn``
 snapshot word                    held data                captured before ``ack`` rises, no reset,
                                                           held until ``req`` falls
 ``clk`` reset status             reset synchronizer       asserted asynchronously
+``pclk`` reset status to the     sampled at a ``pclk``    synchronous reset of the APB interface
+APB interface                    edge                     from ``interface_run``; only
+                                                          ``apb_pready`` and ``apb_pslverr``
+                                                          follow ``presetn`` at once
 ===============================  =======================  =========================================
 
 A ``clk`` access runs as a four-phase handshake. The ``pclk`` side loads the access word, raises
@@ -705,8 +728,13 @@ cells at the macro inputs (about 650) are budgeted and counted in the hold-buffe
 The base keeps margins for the flight change. Cells are sized down for power only where setup
 keeps 0.3 ns at the slow corner (placement estimate), so that the flight's hold cells and slew
 repair have room on the paths that they touch.
-The shift mode also times the removal of ``rst_n`` and ``presetn``, which reach the reset pins
-directly there; the functional mode leaves it out, since there the ports only assert a reset. Its
+The shift mode also times the removal of ``rst_n`` and ``presetn`` at the reset pins of their own
+clock's registers, which they reach directly there; the functional mode leaves it out, since there
+the ports only assert a reset. Test mode also connects ``rst_n`` to three ``pclk`` registers (the
+two flip-flops of the ``pclk`` synchronizer of the ``clk`` reset status and the request
+flip-flop): its recovery there is timed, its removal is not, since the hold false path from
+``clk`` to ``pclk`` covers it. That removal needs no timing, because the tester holds ``rst_n``
+high for the whole shift, so no release of ``rst_n`` meets a ``pclk`` edge. The removal's
 budget counts from the register nearest the mean clock arrival, and the flow and sign-off each pick
 that register from their own extraction: on ``route-5`` they picked registers 0.04 ns apart at the
 fast corner, and sign-off read -0.014 ns where the flow read +0.012 ns. The flow therefore repairs
