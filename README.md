@@ -187,9 +187,11 @@ judges is open in release 1.3. These are not judged by `signoff`, or are judged 
 ## RTL freeze
 
 The RTL is frozen at commit 9623e1e. A later RTL change needs a reason from a report, a review
-or a failing test, and names it in its commit message. The one change since is the top's
+or a failing test, and names it in its commit message. Two changes since: the top's
 `AISD_NUM_ENGINES` define for the two-engine derivative (commit 332c9ff), which leaves the default
-of three engines and the grades' netlists as they were.
+of three engines and the grades' netlists as they were, and the APB interface's synchronous
+reset (commit fe6eae0), whose reason is a fault: `presetn` falling just before the `pclk` edge
+that starts a `clk` access could load an unwritten value into CTRL (runs/presetn.rst).
 
 ## Documents
 
@@ -212,7 +214,9 @@ It regenerates the test cases and compares them with the committed ones, runs
 `signoff run signoff/aisd.toml --only lock,design,bench,coverage,mutants` and the derivative's
 `signoff run signoff/aisd_2e.toml --only lock,design,bench`, takes the design
 through synthesis, floorplan, power grid, placement and scan stitching, checks the placed design
-against the floorplan and scan targets, and runs `signoff run --early` on the placed database.
+against the floorplan and scan targets, runs `signoff run --early` on the placed database, and
+runs `make check-presetn` on the synthesized netlist, and once more on a broken copy, where it
+must fail.
 
 `make signoff` builds both grades and the derivative side by side from a clean checkout, each
 base and its flight ECO on 5 threads (CPUs 0-4, 5-9 and 10-14), runs every sign-off check on the
@@ -238,12 +242,13 @@ topology against the base.
 | `make scan-shift` | shifts a pattern through all nine scan chains on `6_final.v` (Icarus); `SCAN_BREAK=N` breaks chain N in a copy |
 | `make xreset` | four-state simulation from reset; no control output may be unknown; `XRESET_BREAK=1` removes a reset in a copy |
 | `make check-unloaded` | cells whose outputs reach no pin or port in the final database (`UNLOADED_SOURCES` for others) |
-| `make own-checks` | the six checks above |
+| `make check-presetn` | no path from `presetn`, through logic or a flip-flop's clear, ends at a data, enable or clock-gate input of a flip-flop that the same assertion does not clear, other than `interface_run` (`6_final.v`; `PRESETN_NETLIST` for others); `PRESETN_BREAK=1` reconnects the interface to the raw reset status in memory, and `make check-presetn-break` passes only if the check then fails |
+| `make own-checks` | the seven checks above |
 | `make flight` | the flight revision: the timing ECO of eco/ on the base's routed database, into build/aisd_flight/ |
 | `make check-frozen` | grid, macro places and clock tree topology of the flight against the base; `FROZEN_BREAK=1` moves a macro in a copy |
 | `make check-clock-wires` | every clock net of the flight on the base's wires |
 | `make core-slew` | worst core-net transition of a revision at every mode and corner, on a sign-off run's extraction (`CORE_SLEW_CONFIG`, `CORE_SLEW_ODB`, `CORE_SLEW_SIGNOFF`) |
-| `make own-checks-flight` | check-frozen, clock-report, hold-share, scan-shift and check-unloaded on the flight revision (the four-state run reads the RTL, which both share) |
+| `make own-checks-flight` | check-frozen, clock-report, hold-share, scan-shift, check-unloaded and check-presetn on the flight revision (the four-state run reads the RTL, which both share) |
 | `make views`, `make check-views` | hand-off views of each revision under build/views/ and their checks (doc/integration.rst, section Views) |
 | `make check-abstract` | the 150 MHz grade's LEF abstract against the 134.4 MHz grade's; `ABSTRACT_BREAK=PIN` moves a pin in the candidate |
 | `make timing-classes` | setup slack by class on a sign-off run's extraction, with any grade's constraints (`CLASS_SDC`, `CLASS_SIGNOFF`) |
@@ -251,7 +256,7 @@ topology against the base.
 | `make signoff` | both grades and the derivative in both revisions built, every sign-off check on the six configurations, then the own checks and views |
 | `make picture PICTURE_STAGE=6_final` | layout picture of a stage |
 
-Each own check was seen to fail on a bad input (runs/route-2.rst). `python3 model/stats.py`
+Each own check was seen to fail on a bad input (runs/route-2.rst; check-presetn: runs/presetn.rst). `python3 model/stats.py`
 gives the decoder's iteration statistics over random bursts.
 
 Tools needed: `signoff` (the project's sign-off), Yosys with read_slang, OpenROAD and OpenSTA,
