@@ -1,6 +1,9 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
-load_stage 6_3_grt
+# The repair rounds run in a session of their own, which reads the database as the first routing
+# left it (ROUTE_ROUNDS_SESSION set); see below.
+set rounds_session [info exists ::env(ROUTE_ROUNDS_SESSION)]
+load_stage [expr {$rounds_session ? "6_4_repair" : "6_3_grt"}]
 set ::clock_tree_built 1
 read_constraints
 set_parasitics
@@ -27,7 +30,19 @@ proc route {} {
     puts "antenna repair rounds after routing: $round"
 }
 
-route
+# In the session that had routed and repaired antennas, the first repair round's incremental global
+# route once ended in a crash (signal 11 in global_route -end_incremental, 150 MHz base of rel8);
+# the same round replayed from the saved database in a new session passed. The first routing
+# therefore saves the database and hands the rounds to a new session.
+if {!$rounds_session} {
+    route
+    save_stage 6_4_repair
+    set ::env(ROUTE_ROUNDS_SESSION) 1
+    if {[catch {exec openroad -no_init -exit $::env(FLOW_DIR)/droute.tcl >@ stdout 2>@ stderr} message]} {
+        flow_error "repair rounds session: $message"
+    }
+    exit 0
+}
 
 # Detours around the macro rows make some long nets far heavier than any estimate, so timing and
 # slew are repaired on extracted wires and the changed nets routed again. The repair still
