@@ -75,7 +75,7 @@ $(FLIGHT)/reports/clock_wires.final.txt: $(FLIGHT)/6_final.gds eco/clock_wires.t
 $(FLIGHT)/6_final.gds: $(FLIGHT)/stamps/eco_final $(FLIGHT)/6_4_route.odb $(FLIGHT)/reports/clock_wires.route.txt
 	@rm -f $@ $(FLIGHT)/6_final.odb $(FLIGHT)/6_final.*.spef
 	@echo "flight 6_final: log in $(FLIGHT)/logs/6_final.log"
-	@$(ECO_ENV) SDC_FILE=$(FLIGHT_FUNC_SDC) $(RUN_ECO) flow/finish.tcl > $(FLIGHT)/logs/6_final.log 2>&1 || { tail -20 $(FLIGHT)/logs/6_final.log; exit 1; }
+	@$(ECO_ENV) SDC_FILE=$(FLIGHT_FUNC_SDC) FINISH_FROM=6_4_route $(RUN_ECO) flow/finish.tcl > $(FLIGHT)/logs/6_final.log 2>&1 || { tail -20 $(FLIGHT)/logs/6_final.log; exit 1; }
 
 $(FLIGHT)/reports/eco_check.txt: $(FLIGHT)/stamps/eco_check $(FLIGHT)/6_final.gds $(FLIGHT)/reports/clock_wires.final.txt
 	@rm -f $@

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
-load_stage 6_4_route
+# the base finishes the routing after its open-net repair (6_5_open), the flight its ECO route
+load_stage $::env(FINISH_FROM)
 set ::clock_tree_built 1
 read_constraints
 set_parasitics

@@ -47,7 +47,8 @@ CTS_HASH := $(call content,flow/common.tcl flow/cts.tcl flow/clock_balance.tcl $
 REPAIR_HASH := $(call content,flow/common.tcl flow/repair.tcl $(FLOW_SDC),$(CTS_HASH),clock tree timing repair)
 GRT_HASH := $(call content,flow/common.tcl flow/groute.tcl $(FLOW_SDC),$(REPAIR_HASH),clock tree timing repair routing)
 DRT_HASH := $(call content,flow/common.tcl flow/droute.tcl flow/clock_balance.tcl,$(GRT_HASH),clock tree routing route repair)
-FINAL_HASH := $(call content,flow/common.tcl flow/finish.tcl,$(DRT_HASH),kit finish)
+OPEN_HASH := $(call content,flow/common.tcl eco/common.tcl flow/route_open.tcl,$(DRT_HASH),routing extraction route repair)
+FINAL_HASH := $(call content,flow/common.tcl flow/finish.tcl,$(OPEN_HASH),kit finish)
 
 .PHONY: synth floorplan pdn place cts route gds clock-report hold-share check-floorplan flow-stamps
 
@@ -56,7 +57,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/5_dpl.odb
 cts: $(BUILD)/6_2_repair.odb
-route: $(BUILD)/6_4_route.odb
+route: $(BUILD)/6_5_open.odb
 gds: $(BUILD)/6_final.gds
 
 # a stamp is rewritten only when its hash changes
@@ -113,11 +114,16 @@ $(BUILD)/6_4_route.odb: $(BUILD)/stamps/drt $(BUILD)/6_3_grt.odb
 	@echo "6_4_route: log in $(BUILD)/logs/6_4_route.log"
 	@$(RUN_OPENROAD) flow/droute.tcl > $(BUILD)/logs/6_4_route.log 2>&1 || { tail -20 $(BUILD)/logs/6_4_route.log; exit 1; }
 
+$(BUILD)/6_5_open.odb: $(BUILD)/stamps/open $(BUILD)/6_4_route.odb
+	@rm -f $@
+	@echo "6_5_open: log in $(BUILD)/logs/6_5_open.log"
+	@$(RUN_OPENROAD) flow/route_open.tcl > $(BUILD)/logs/6_5_open.log 2>&1 || { tail -20 $(BUILD)/logs/6_5_open.log; exit 1; }
+
 # the final database and its gds come from one run
-$(BUILD)/6_final.gds: $(BUILD)/stamps/final $(BUILD)/6_4_route.odb
+$(BUILD)/6_final.gds: $(BUILD)/stamps/final $(BUILD)/6_5_open.odb
 	@rm -f $@ $(BUILD)/6_final.odb
 	@echo "6_final: log in $(BUILD)/logs/6_final.log"
-	@$(RUN_OPENROAD) flow/finish.tcl > $(BUILD)/logs/6_final.log 2>&1 || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }
+	@FINISH_FROM=6_5_open $(RUN_OPENROAD) flow/finish.tcl > $(BUILD)/logs/6_final.log 2>&1 || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }
 
 # insertion delay and skew of a saved stage, judged against the limits in the settings
 CLOCK_STAGE ?= 6_final
