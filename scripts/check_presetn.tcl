@@ -12,7 +12,10 @@
 #   - the register that samples the pclk reset status for the interface (interface_run), whose
 #     output the interface's registers read only at the next edge,
 #   - an output port (apb_pready and apb_pslverr, which presetn holds low with or without pclk),
-#   - an input of a cell without state, where case analysis stops the path (the test-mode muxes).
+#   - an input of a cell without state, where case analysis stops the path (the test-mode muxes),
+#   - the scan data input (SCD) of a scan flip-flop, which its internal multiplexer does not load
+#     while scan_en is 0. OpenSTA keeps the setup check at that pin under case analysis, and scan
+#     stitching makes the reset synchronizer's output the scan input of its chain neighbour.
 # The check also fails when that sampling register is not reached, since then the clear arcs were
 # not traced and the check would be empty.
 #
@@ -56,6 +59,7 @@ link_design $::env(PRESETN_TOP)
 
 set sample_pattern {interface_run_reg$}
 set reset_pins {RESET_B SET_B}
+set scan_data_pins {SCD}
 
 proc instance_of {pattern} {
     set found {}
@@ -122,6 +126,8 @@ foreach end $ends {
             set class "stops in logic"
         } elseif {[lsearch -exact $reset_pins $lib_pin] >= 0} {
             set class "reset pin"
+        } elseif {[lsearch -exact $scan_data_pins $lib_pin] >= 0} {
+            set class "scan input, scan_en 0"
         } elseif {[regexp $sample_pattern $inst]} {
             set class "sampling stage"
             incr sampled
