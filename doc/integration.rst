@@ -196,7 +196,8 @@ every other input                            driven by ``sg13g2_buf_4``
 every output                                 10 fF load, and 20 fF on every ``msg_*`` port
 ===========================================  ===================================================
 
-The registers behind the ports, from the route-6 netlist:
+The registers behind the ports, from the route-6 netlist (the row of ``apb_pready`` and
+``apb_pslverr`` from the final netlist of the 134.4 MHz base of ``rel9``):
 
 ===================================  ===========================================  ==================================
 Ports                                Register                                     Cells between pin and register
@@ -216,8 +217,11 @@ Ports                                Register                                   
 ``apb_paddr[7:2]``, ``apb_pwdata``   ``paddr_q[*]_reg``, ``pwdata_q[*]_reg``      cell on ``apb_psel``,
 bits 2:0 and 8                                                                    ``apb_pwrite`` and ``apb_paddr``
                                                                                   bits 3, 5, 6 and 7
-``apb_prdata``, ``apb_pready``,      ``u_regs/apb_prdata[*]_reg``,                output buffer
-``apb_pslverr``                      ``apb_pready_reg``, ``apb_pslverr_reg``
+``apb_prdata``                       ``u_regs/apb_prdata[*]_reg``                 output buffer
+``apb_pready``, ``apb_pslverr``      ``u_regs/ready_q_reg``, ``error_q_reg``,     a NAND and an inverter, output
+                                     each ANDed with the ``pclk`` reset status    buffer
+                                     (``u_prst_sync``'s output, ``presetn`` in
+                                     test mode)
 ``rst_n``                            ``u_rst_sync`` (both stages, asynchronous    input buffer, hold delay cell
                                      clear)
 ``presetn``                          ``u_prst_sync`` (both stages)                hold delay cell, input buffer
