@@ -1,8 +1,9 @@
 AISD revisions
 ==============
 
-Two revisions of ``aisd`` are delivered from one RTL (frozen at commit 9623e1e), with the same
-outline, pins, power grid, macros, clock tree and function. The base revision goes into the
+Two revisions of ``aisd`` are delivered from one RTL (frozen at commit 9623e1e, changed since
+only by the derivative's engine count, commit 332c9ff, and by the APB interface's synchronous reset,
+commit fe6eae0), with the same outline, pins, power grid, macros, clock tree and function. The base revision goes into the
 engineering model and the flight revision into the flight model.
 
 The base revision is the flow's routed database, timed with hold uncertainty 0.04 ns and a max
@@ -39,7 +40,9 @@ derivative). Its constraints are ``constraints/aisd_2e*.sdc`` and its sign-off c
 ``signoff/aisd_2e.toml`` and ``signoff/aisd_2e_flight.toml``. Its flight may add or resize at
 most 1,295 cells and move at most 647, 4% and 2% of its base's 32,379. Release 1.3 also builds both
 grades again, because synthesis no longer keeps 113 packer cells that drove nothing, and the
-bands along the macro pin edges now take the delay cells at the macro inputs.
+bands along the macro pin edges now take the delay cells at the macro inputs. The APB interface's mend
+(``presetn`` taken at a ``pclk`` edge) changed every netlist, so all six revisions of release 1.3
+were laid out and signed off again in the release run ``rel9``.
 
 The flight ECO's slew buffers are the cells that it adds on paths that may carry setup. Each is an
 ``sg13g2_buf_16`` beside the driver of a net over 0.8 ns, and in the release 1.2 flights they
@@ -48,7 +51,9 @@ runs/grade-150.rst), less what the lighter load saves the driver. A base therefo
 least 0.27 ns of setup at the slow corner for the flight change, the largest of those delays
 rounded up. The route repair after detailed routing aims at 0.33 ns, that margin plus the gap of
 up to 0.053 ns by which the flow reads port paths better than sign-off. In the release runs
-(``rel4``, and ``rel5`` from an empty build folder with the same figures) the bases keep +0.482 ns (134.4 MHz) and +0.294 ns (150 MHz) at sign-off; the first
+of release 1.2 (``rel4``, and ``rel5`` from an empty build folder with the same figures) the bases
+kept +0.482 ns (134.4 MHz) and +0.294 ns (150 MHz) at sign-off, and in release 1.3's ``rel9``
++0.486 ns, +0.356 ns and +0.546 ns (derivative); the first
 150 MHz base of release 1.2 with the repair at 0.1 ns (``rel3``) kept only +0.173 ns, on
 ``msg_tready``. A base closed under the margin would rest on the ECO's sizing step: after hold
 repair, the ECO sizes cells up whenever the slow corner's setup falls below 0.02 ns, the agreement
@@ -61,8 +66,8 @@ removal. The core-net transition is the worst on any net inside the block at tha
 corner, against the constraints' max transition. The Liberty column gives the pin nearest its own
 Liberty limit, which is a macro input where that limit is below the constraint.
 
-The tables below are those of release 1.2, both grades and both revisions, from the sign-off
-runs of ``rel5`` with ``--record`` (commit f4f75a5). Release 1.1's tables are in the history of this file (commit
-25ce0bc).
+The tables below are those of release 1.3, both grades and the derivative in both revisions,
+from the sign-off runs of ``rel9`` with ``--record`` (commit 0517029). The tables of release 1.2
+and 1.1 are in the history of this file (commits f4f75a5 and 25ce0bc).
 
 .. include:: revision_tables.rst

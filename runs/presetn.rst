@@ -44,6 +44,11 @@ The endpoints that the check rejects on the old netlist are the request flip-flo
 of the access word and the word's eight flip-flops: the registers that the fault's description
 names, and no others.
 
+On the final netlists, after scan stitching, the check as committed then also rejected the scan
+data input of the reset synchronizer's chain neighbour, which the flip-flop does not load while
+``scan_en`` is 0; commit 4620685 counts such inputs as scan inputs (runs/release-1.3.rst, section
+Release run on the presetn mend).
+
 Runs on the mended RTL before layout
 ------------------------------------
 
@@ -64,5 +69,5 @@ All on the working tree of fe6eae0 (the RTL of the mend), in the build folder of
   ``u_regs/request_reg/RESET_B`` is timed (12.27 ns of slack), its removal is not (no path: the
   hold false path from ``clk`` to ``pclk``).
 
-Layout and sign-off of all six revisions on the mended RTL: release run ``rel8`` (runs/runs.rst,
-runs/release-1.3.rst).
+Layout and sign-off of all six revisions on the mended RTL: release runs ``rel8`` and ``rel9``
+(runs/runs.rst; runs/release-1.3.rst, section Release run on the presetn mend).

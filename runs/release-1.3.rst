@@ -158,16 +158,16 @@ derivative's netlists and routed DEFs equal those of ``dev2e-2``, and the 134.4 
 ``dev13-1``'s (``cmp``). As each ``--record`` run ended, its configuration ran ``signoff run
 --release`` into a folder of its own.
 
-=====================  ============  ============  =============  ============  ==========
-Configuration          ``--record``  ``--release``  setup (slow)  hold (fast)   power
-=====================  ============  ============  =============  ============  ==========
-aisd                   PASS (29)     PASS (30)     +0.433 ns      +0.042 ns     58.20 mW
-aisd_flight            killed        not run       n/a            n/a           n/a
-aisd_150               PASS (29)     PASS (30)     +0.346 ns      +0.022 ns     64.72 mW
-aisd_150_flight        killed        not run       n/a            n/a           n/a
-aisd_2e                PASS (29)     PASS (30)     +0.431 ns      +0.051 ns     42.68 mW
-aisd_2e_flight         PASS (30)     PASS (31)     +0.431 ns      +0.031 ns     42.68 mW
-=====================  ============  ============  =============  ============  ==========
+=====================  ============  =============  =============  ============  ==========
+Configuration          ``--record``  ``--release``  setup (slow)   hold (fast)   power
+=====================  ============  =============  =============  ============  ==========
+aisd                   PASS (29)     PASS (30)      +0.433 ns      +0.042 ns     58.20 mW
+aisd_flight            killed        not run        n/a            n/a           n/a
+aisd_150               PASS (29)     PASS (30)      +0.346 ns      +0.022 ns     64.72 mW
+aisd_150_flight        killed        not run        n/a            n/a           n/a
+aisd_2e                PASS (29)     PASS (30)      +0.431 ns      +0.051 ns     42.68 mW
+aisd_2e_flight         PASS (30)     PASS (31)      +0.431 ns      +0.031 ns     42.68 mW
+=====================  ============  =============  =============  ============  ==========
 
 Six sign-off runs side by side ran the machine out of memory (48 GB). The kernel killed one
 Python process of each grade flight's run about 17 minutes in::
@@ -186,3 +186,102 @@ setup +0.368 ns, hold +0.022 ns (fast); 150 MHz 7 added, +0.210 ns, +0.011 ns.
 Not done in this release: the revision tables (``scripts/revision_tables.py``) and the core-net
 transitions of the grades' flights, which need their sign-off runs; ``make timing-classes`` at
 6.667 ns on the 150 MHz base, the class table that H1 asks as evidence for ``msg_tready``.
+
+Release run on the presetn mend (rel8, rel9)
+--------------------------------------------
+
+The APB interface's mend (commit fe6eae0, runs/presetn.rst) changes the netlists of every
+configuration, so all six were laid out and signed off again.
+
+``rel8`` started ``make signoff`` in a fresh clone of commit 8c3b10a with an empty build folder.
+The 150 MHz base's route stage ended twice at the same point, with signal 11 in ``global_route
+-end_incremental`` of the first repair round (2,164 nets to route again), after the first detailed
+route and its antenna repair in the same OpenROAD session. The same round, replayed from the
+database saved at its start (``6_4_repair.odb``) in a new session at the same thread count, passed
+``-end_incremental`` with the same 2,164 nets. Commit 970fe07 therefore runs the repair rounds in
+a session of their own. ``rel8`` was started again at that commit from its global routes and was
+cut off when the machine was shut down; its logs were lost with the machine.
+
+``rel9`` ran in a fresh clone of commit 970fe07 with an empty build folder, one design per group of
+five CPUs: ``make gds``, then ``signoff run --record`` on the base beside ``make flight``, then
+``--release`` on the base and ``--record`` and ``--release`` on the flight, then the own checks,
+``make check-clock-wires``, ``make views check-views`` and ``make core-slew``. (A first sign-off
+run given ``--record`` and ``--release`` together was refused by signoff: "CI and releases compare
+figures with the record; write it in a run of your own".) The three route stages passed the
+first repair round's incremental global route in the new session, the 150 MHz base included.
+
+The derivative's base then failed sign-off on one net::
+
+   FAIL  lvs          11 of 12 items passed, 839 s
+           fail opens: 1 opens: clk_band_0 is in 3 pieces, the smallest with u_engine_0/u_icg_ctrl/u_cell/CLK (911.76, 300.51)
+   FAIL  parasitics   0 of 3 items passed, 889 s
+           fail slow_1p08V_125C: 1 of 32827 loaded nets have no or partial parasitics (unrouted or open?): clk_band_0
+
+and its flight's ECO route stopped on the same net (``ERROR: clock net clk_band_0 is open``), since
+the ECO checks the extraction for open nets after routing. ``clk_band_0`` is the clock trunk of
+engine 0's band, from ``clkbuf_spine_0`` to the three clock gates and the free branch at the
+band's tap. Read on the database and extraction saved at the start of the last repair round, the
+trunk was already open at two of the gates in the derivative, and at the 150 MHz base's second
+round both trunks, ``clk_band_0`` and ``clk_band_1``, were open at all four loads at their taps.
+The route stage checks only that each net has wires. Why the rounds in the new session cut the
+trunks was not found: the router reported no violation and no message on them.
+
+Commit 0517029 adds the stage ``6_5_open`` after routing: it extracts the routed database, and
+for each net that the extraction leaves partly unannotated it removes the net's wires, routes
+globally again, and routes with every other clock net held on FIXED copies of its wires, as the
+flight ECO does; it repairs antennas and fails if a net is still open after three rounds. The
+finish reads its database. The same ``rel9`` folders went on at that commit: the stages up to
+the route stage kept their databases (same hashes), and only ``6_5_open``, the finish and
+everything after them ran again.
+
+``6_5_open`` found one open net in the derivative's base (``clk_band_0``) and one in the 150 MHz
+base (``clk_band_1``), and none in the 134.4 MHz base; each was routed again in one round, with no
+router violation, and the extraction then found no open net. The stage took 1 minute on the
+134.4 MHz base (one extraction), 7 on the derivative and 13 on the 150 MHz base.
+
+Sign-off of the six configurations, each ``--record`` run and then its ``--release`` run in a
+folder of its own (setup and hold are the worst of their kinds in ``func``; the flight change is
+the flight's sign-off count of cells added, resized and moved against the base; the core net is
+the worst core-net transition of ``make core-slew`` against its limit, at any mode and corner):
+
+===============  ============  =============  ============  ===========  ========  =====================  =============
+Configuration    ``--record``  ``--release``  setup (slow)  hold (fast)  power     added, resized, moved  core net (ns)
+===============  ============  =============  ============  ===========  ========  =====================  =============
+aisd             PASS (28)     PASS (30)      +0.486 ns     +0.005 ns    58.20 mW  n/a                    1.120 of 1.2
+aisd_flight      PASS (30)     PASS (31)      +0.486 ns     +0.006 ns    58.20 mW  7, 0, 0                0.752 of 0.8
+aisd_150         PASS (29)     PASS (30)      +0.356 ns     +0.036 ns    64.71 mW  n/a                    1.099 of 1.2
+aisd_150_flight  PASS (30)     not ended      +0.356 ns     +0.016 ns    64.71 mW  10, 0, 0               0.762 of 0.8
+aisd_2e          PASS (28)     PASS (30)      +0.546 ns     +0.020 ns    42.69 mW  n/a                    1.007 of 1.2
+aisd_2e_flight   PASS (30)     PASS (31)      +0.546 ns     +0.005 ns    42.69 mW  4, 1, 1                0.782 of 0.8
+===============  ============  =============  ============  ===========  ========  =====================  =============
+
+Every ``--record`` run gave SIGNOFF PASS. The counts are of checks passed; the others had nothing
+to judge (N/A: ``lock`` in the two ``--record`` runs made before the locked files were linked
+beside the clone, ``frozen`` on the bases, ``rebuilt``, ``levels``, ``faults``, and ``record`` in
+the ``--record`` runs). Every ``--release`` run that ended gave SIGNOFF PASS; the 150 MHz flight's,
+last in the queue, had not ended when this record was written. The flights' change counts are
+sign-off's; the ECO's own count includes one more cell in each grade (8 and 11 added).
+
+Own checks at commit 4620685 on the same databases (``make own-checks`` and ``make
+own-checks-flight``), all passed on all six revisions: floorplan (51.92% and 52.15% at the
+floorplan), clock report (134.4 MHz base: insertion 2.241 ns, skew 0.390 ns, macro lead 0.424 to
+0.566 ns; 150 MHz base: 2.154 ns, 0.448 ns, 0.403 to 0.531 ns; derivative base: 1.960 ns, 0.445
+ns, 0.461 to 0.562 ns), hold share (0.74%, 1.06% and 0.85% of the cell area), scan shift through
+the nine chains, the four-state run from reset, unloaded cells, ``check-presetn`` (9 endpoints on
+each final netlist) and, on the flights, the frozen parts. ``make check-clock-wires`` found every
+flight's clock nets on the base's wires (1,183, 1,156 and 758 nets, 0 differing). The run's own
+copy of ``check-presetn`` (commit 0517029) had failed on the three bases and the flights: scan
+stitching makes the reset synchronizer's output the scan input (``SCD``) of its chain neighbour,
+``u_regs/pwrite_q_reg`` in the derivative and ``interface_run_reg`` itself in the 134.4 MHz base,
+and OpenSTA keeps the setup check at ``SCD`` while ``scan_en`` is held at 0. Commit 4620685 lists
+such endpoints as scan inputs; the check still fails the broken copy (``check-presetn-break``) on
+the final netlists of the 134.4 MHz and derivative bases, where it was run.
+
+``make views check-views REVISION="base flight"`` passed every check on all six revisions (60
+items a revision), and ``make check-abstract`` matched the 150 MHz grade's LEF abstract with the
+134.4 MHz grade's (10 items).
+
+The flights' ECO checks on the flow's extraction: 134.4 MHz 8 cells added, setup +0.486 ns, hold
++0.006 ns (fast); 150 MHz 11 added, +0.356 ns, +0.016 ns; derivative 4 added, 1 resized, 1
+moved, +0.546 ns, +0.014 ns.
+Layout pictures of the three bases: runs/routed.png, runs/routed-150.png, runs/routed-2e.png.

@@ -229,3 +229,46 @@ rel7      f5265d8   make signoff --record from a fresh clone with an      PASS -
 ========  ========  ====================================================  ==============================
 
 Records: runs/release-1.3.rst, runs/odb-bytes.rst.
+
+Release 1.3, presetn mend
+-------------------------
+
+The APB interface's mend (commit fe6eae0) and a new layout and sign-off of all six
+configurations, 5 flow threads a design (CPUs 0-4, 5-9 and 10-14).
+
+========  ========  ====================================================  ==============================
+Run       Commit    What                                                  Result
+========  ========  ====================================================  ==============================
+presetn   fe6eae0   make check-presetn on the synthesized netlists        FAIL before the mend (10
+          to        before and after the mend and on a broken copy;       endpoints), PASS after it,
+          554b4d7   bench, coverage, mutants, four-state run              FAIL on the broken copy; bench
+                                                                          16 of 16 (runs/presetn.rst)
+rel8      8c3b10a   make signoff from a fresh clone with an empty build   stopped: the 150 MHz base's
+                    folder                                                route stage ended twice with
+                                                                          signal 11 in the first repair
+                                                                          round's incremental global
+                                                                          route (2,164 nets)
+replay-1  8c3b10a   that round replayed from the database saved at its    end_incremental passed, same
+                    start, in a new OpenROAD session                      2,164 nets; commit 970fe07
+                                                                          runs the rounds in a session of
+                                                                          their own
+rel8      970fe07   rel8 again from its global routes                     cut off when the machine was
+                                                                          shut down; no result
+ci-17     970fe07   .ci/run in a clean clone, empty HOME, nice 10,        passes, 16 min 9 s
+                    beside rel9
+rel9      970fe07   release run from a fresh clone with an empty build    derivative base: lvs opens and
+                    folder: layout, sign-off with --record and then       parasitics FAIL on clk_band_0,
+                    --release (first attempt with both flags in one run   open in three pieces; its
+                    refused by signoff)                                   flight's ECO route stops on it
+rel9      0517029   the same folders, from the route stage's databases,   --record: SIGNOFF PASS on all
+                    with the open-net stage 6_5_open; sign-off runs       six; --release: PASS on five,
+                    rel9-CONFIG, --record then --release                  the 150 MHz flight's not ended;
+                                                                          setup +0.486, +0.356, +0.546
+                                                                          ns (bases)
+own-rel9  4620685   own checks, check-clock-wires, views, check-abstract  all pass on all six revisions
+                    and core-slew on rel9's databases
+ci-18     ef0b81a   .ci/run in a clean clone, empty HOME, nice 19,        passes, 15 min 53 s
+                    beside rel9's sign-off runs
+========  ========  ====================================================  ==============================
+
+Record: runs/release-1.3.rst, section Release run on the presetn mend.

@@ -3,104 +3,104 @@ aisd,bench_bursts_per_s,60264
 aisd,bench_cycles,33754
 aisd,bench_latency_cycles,6439
 aisd,bench_turnaround_cycles,6696
-aisd,cell_area_um2,728768
+aisd,cell_area_um2,728935
 aisd,core_area_um2,2.96923e+06
 aisd,die_area_um2,3.04598e+06
 aisd,excepted_endpoints,304
 aisd,exceptions,14
-aisd,hold_slack_ns,0.042458
+aisd,hold_slack_ns,0.004678
 aisd,max_delays_ns,7.44
 aisd,period_ns,7.44
-aisd,power_mw,58.1997
-aisd,setup_slack_ns,0.432528
-aisd,synth_cells,43590
-aisd,timed_endpoints,27476
-aisd,wire_length_um,2.56585e+06
+aisd,power_mw,58.1998
+aisd,setup_slack_ns,0.485691
+aisd,synth_cells,43609
+aisd,timed_endpoints,27358
+aisd,wire_length_um,2.56857e+06
 aisd_150,bench_bursts_per_s,67251
 aisd_150,bench_cycles,33850
 aisd_150,bench_latency_cycles,6439
 aisd_150,bench_turnaround_cycles,6696
-aisd_150,cell_area_um2,729951
+aisd_150,cell_area_um2,730554
 aisd_150,core_area_um2,2.96923e+06
 aisd_150,die_area_um2,3.04598e+06
 aisd_150,excepted_endpoints,304
 aisd_150,exceptions,14
-aisd_150,hold_slack_ns,0.022382
+aisd_150,hold_slack_ns,0.03198
 aisd_150,max_delays_ns,6.667
 aisd_150,period_ns,6.667
-aisd_150,power_mw,64.7189
-aisd_150,setup_slack_ns,0.345774
-aisd_150,synth_cells,43590
-aisd_150,timed_endpoints,27476
-aisd_150,wire_length_um,2.57022e+06
+aisd_150,power_mw,64.7097
+aisd_150,setup_slack_ns,0.355726
+aisd_150,synth_cells,43609
+aisd_150,timed_endpoints,27358
+aisd_150,wire_length_um,2.56702e+06
 aisd_150_flight,bench_bursts_per_s,67251
 aisd_150_flight,bench_cycles,33850
 aisd_150_flight,bench_latency_cycles,6439
 aisd_150_flight,bench_turnaround_cycles,6696
-aisd_150_flight,cell_area_um2,729910
-aisd_150_flight,cells_changed,11
+aisd_150_flight,cell_area_um2,730947
+aisd_150_flight,cells_changed,10
 aisd_150_flight,core_area_um2,2.96923e+06
 aisd_150_flight,die_area_um2,3.04598e+06
 aisd_150_flight,excepted_endpoints,304
 aisd_150_flight,exceptions,14
-aisd_150_flight,hold_slack_ns,0.005889
+aisd_150_flight,hold_slack_ns,0.015722
 aisd_150_flight,max_delays_ns,6.667
 aisd_150_flight,period_ns,6.667
-aisd_150_flight,power_mw,64.8449
-aisd_150_flight,setup_slack_ns,0.293865
-aisd_150_flight,synth_cells,47578
-aisd_150_flight,timed_endpoints,27476
-aisd_150_flight,wire_length_um,2.56961e+06
+aisd_150_flight,power_mw,64.7118
+aisd_150_flight,setup_slack_ns,0.355725
+aisd_150_flight,synth_cells,47617
+aisd_150_flight,timed_endpoints,27358
+aisd_150_flight,wire_length_um,2.56695e+06
 aisd_2e,bench_bursts_per_s,40210
 aisd_2e,bench_cycles,47136
 aisd_2e,bench_latency_cycles,6439
 aisd_2e,bench_turnaround_cycles,6696
-aisd_2e,cell_area_um2,498218
+aisd_2e,cell_area_um2,499983
 aisd_2e,core_area_um2,1.99671e+06
 aisd_2e,die_area_um2,2.05974e+06
 aisd_2e,excepted_endpoints,304
 aisd_2e,exceptions,14
-aisd_2e,hold_slack_ns,0.051079
+aisd_2e,hold_slack_ns,0.019701
 aisd_2e,max_delays_ns,7.44
 aisd_2e,period_ns,7.44
-aisd_2e,power_mw,42.677
-aisd_2e,setup_slack_ns,0.430846
-aisd_2e,synth_cells,29599
-aisd_2e,timed_endpoints,19280
-aisd_2e,wire_length_um,1.70441e+06
+aisd_2e,power_mw,42.6916
+aisd_2e,setup_slack_ns,0.546258
+aisd_2e,synth_cells,29648
+aisd_2e,timed_endpoints,19162
+aisd_2e,wire_length_um,1.72285e+06
 aisd_2e_flight,bench_bursts_per_s,40210
 aisd_2e_flight,bench_cycles,47136
 aisd_2e_flight,bench_latency_cycles,6439
 aisd_2e_flight,bench_turnaround_cycles,6696
-aisd_2e_flight,cell_area_um2,498227
-aisd_2e_flight,cells_changed,1
+aisd_2e_flight,cell_area_um2,500167
+aisd_2e_flight,cells_changed,5
 aisd_2e_flight,core_area_um2,1.99671e+06
 aisd_2e_flight,die_area_um2,2.05974e+06
 aisd_2e_flight,excepted_endpoints,304
 aisd_2e_flight,exceptions,14
-aisd_2e_flight,hold_slack_ns,0.031079
+aisd_2e_flight,hold_slack_ns,0.004793
 aisd_2e_flight,max_delays_ns,7.44
 aisd_2e_flight,period_ns,7.44
-aisd_2e_flight,power_mw,42.6771
-aisd_2e_flight,setup_slack_ns,0.430846
-aisd_2e_flight,synth_cells,32264
-aisd_2e_flight,timed_endpoints,19280
-aisd_2e_flight,wire_length_um,1.70442e+06
+aisd_2e_flight,power_mw,42.6898
+aisd_2e_flight,setup_slack_ns,0.546258
+aisd_2e_flight,synth_cells,32384
+aisd_2e_flight,timed_endpoints,19162
+aisd_2e_flight,wire_length_um,1.72203e+06
 aisd_flight,bench_bursts_per_s,60264
 aisd_flight,bench_cycles,33754
 aisd_flight,bench_latency_cycles,6439
 aisd_flight,bench_turnaround_cycles,6696
-aisd_flight,cell_area_um2,727758
-aisd_flight,cells_changed,4
+aisd_flight,cell_area_um2,729200
+aisd_flight,cells_changed,7
 aisd_flight,core_area_um2,2.96923e+06
 aisd_flight,die_area_um2,3.04598e+06
 aisd_flight,excepted_endpoints,304
 aisd_flight,exceptions,14
-aisd_flight,hold_slack_ns,0.026194
+aisd_flight,hold_slack_ns,0.005833
 aisd_flight,max_delays_ns,7.44
 aisd_flight,period_ns,7.44
-aisd_flight,power_mw,58.1543
-aisd_flight,setup_slack_ns,0.48901
-aisd_flight,synth_cells,47701
-aisd_flight,timed_endpoints,27476
-aisd_flight,wire_length_um,2.56243e+06
+aisd_flight,power_mw,58.2023
+aisd_flight,setup_slack_ns,0.486044
+aisd_flight,synth_cells,47688
+aisd_flight,timed_endpoints,27358
+aisd_flight,wire_length_um,2.56877e+06
