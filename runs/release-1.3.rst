@@ -250,7 +250,7 @@ Configuration    ``--record``  ``--release``  setup (slow)  hold (fast)  power  
 aisd             PASS (28)     PASS (30)      +0.486 ns     +0.005 ns    58.20 mW  n/a                    1.120 of 1.2
 aisd_flight      PASS (30)     PASS (31)      +0.486 ns     +0.006 ns    58.20 mW  7, 0, 0                0.752 of 0.8
 aisd_150         PASS (29)     PASS (30)      +0.356 ns     +0.036 ns    64.71 mW  n/a                    1.099 of 1.2
-aisd_150_flight  PASS (30)     not ended      +0.356 ns     +0.016 ns    64.71 mW  10, 0, 0               0.762 of 0.8
+aisd_150_flight  PASS (30)     PASS (31)      +0.356 ns     +0.016 ns    64.71 mW  10, 0, 0               0.762 of 0.8
 aisd_2e          PASS (28)     PASS (30)      +0.546 ns     +0.020 ns    42.69 mW  n/a                    1.007 of 1.2
 aisd_2e_flight   PASS (30)     PASS (31)      +0.546 ns     +0.005 ns    42.69 mW  4, 1, 1                0.782 of 0.8
 ===============  ============  =============  ============  ===========  ========  =====================  =============
@@ -258,8 +258,7 @@ aisd_2e_flight   PASS (30)     PASS (31)      +0.546 ns     +0.005 ns    42.69 m
 Every ``--record`` run gave SIGNOFF PASS. The counts are of checks passed; the others had nothing
 to judge (N/A: ``lock`` in the two ``--record`` runs made before the locked files were linked
 beside the clone, ``frozen`` on the bases, ``rebuilt``, ``levels``, ``faults``, and ``record`` in
-the ``--record`` runs). Every ``--release`` run that ended gave SIGNOFF PASS; the 150 MHz flight's,
-last in the queue, had not ended when this record was written. The flights' change counts are
+the ``--record`` runs). Every ``--release`` run gave SIGNOFF PASS. The flights' change counts are
 sign-off's; the ECO's own count includes one more cell in each grade (8 and 11 added).
 
 Own checks at commit 4620685 on the same databases (``make own-checks`` and ``make

@@ -261,8 +261,8 @@ rel9      970fe07   release run from a fresh clone with an empty build    deriva
                     --release (first attempt with both flags in one run   open in three pieces; its
                     refused by signoff)                                   flight's ECO route stops on it
 rel9      0517029   the same folders, from the route stage's databases,   --record: SIGNOFF PASS on all
-                    with the open-net stage 6_5_open; sign-off runs       six; --release: PASS on five,
-                    rel9-CONFIG, --record then --release                  the 150 MHz flight's not ended;
+                    with the open-net stage 6_5_open; sign-off runs       six; --release: PASS on all
+                    rel9-CONFIG, --record then --release                  six;
                                                                           setup +0.486, +0.356, +0.546
                                                                           ns (bases)
 own-rel9  4620685   own checks, check-clock-wires, views, check-abstract  all pass on all six revisions

@@ -29,7 +29,7 @@ commit 4620685, whose `check-presetn` no longer counts a scan flip-flop's scan i
 own copy failed on it, runs/release-1.3.rst).
 
 **All six configurations are signed off**: SIGNOFF PASS with `--record` on the 134.4 MHz,
-150 MHz and derivative bases and flights. `--release`, each in a run of its own beside the locked files, gave SIGNOFF PASS on five of them; the 150 MHz flight's `--release` run had not ended when this record was written (it started at the end of the queue). Every own check passed on all six
+150 MHz and derivative bases and flights. `--release`, each in a run of its own beside the locked files, gave SIGNOFF PASS on all six. Every own check passed on all six
 revisions, and so did `make check-views` and `make check-abstract`.
 
 | target | limit | 134.4 MHz base | 134.4 MHz flight | 150 MHz base | 150 MHz flight | derivative base | derivative flight |
@@ -51,7 +51,7 @@ revisions, and so did `make check-views` and `make check-abstract`.
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | hand-off views (`make check-views`) | every check | pass | pass | pass | pass | pass | pass |
 | own checks (floorplan or frozen parts, clock, hold share, scan shift, four-state reset, unloaded cells, presetn) | pass | pass | pass | pass | pass | pass | pass |
-| sign-off, `--record` / `--release` | SIGNOFF PASS | PASS (28) / PASS (30) | PASS (30) / PASS (31) | PASS (29) / PASS (30) | PASS (30) / not ended | PASS (28) / PASS (30) | PASS (30) / PASS (31) |
+| sign-off, `--record` / `--release` | SIGNOFF PASS | PASS (28) / PASS (30) | PASS (30) / PASS (31) | PASS (29) / PASS (30) | PASS (30) / PASS (31) | PASS (28) / PASS (30) | PASS (30) / PASS (31) |
 
 Runs: sign-off runs of `rel9` at 0517029 (runs/runs.rst, runs/release-1.3.rst section Release run
 on the presetn mend, runs/signoff.csv); own checks at 4620685 on the same databases. The `--record`
