@@ -6,7 +6,7 @@ THREADS ?= 8
 PYTHON ?= python3
 SIGNOFF_THREADS ?= 4
 
-.PHONY: all picture cases cases-check bench ci ci-signoff ci-derivative ci-early ci-presetn grades signoff own-checks own-checks-flight clean
+.PHONY: all picture cases cases-check bench ci ci-signoff ci-derivative ci-early ci-presetn grades signoff own-checks own-checks-flight clean antenna-gds-all
 
 all: place
 
@@ -50,13 +50,13 @@ ci-presetn: synth
 	$(MAKE) --no-print-directory check-presetn PRESETN_NETLIST=$(BUILD)/1_synth.v
 	$(MAKE) --no-print-directory check-presetn-break PRESETN_NETLIST=$(BUILD)/1_synth.v
 
-ci: cases-check ci-signoff ci-derivative place check-floorplan ci-early ci-presetn
+ci: cases-check ci-signoff ci-derivative place check-floorplan ci-early ci-presetn check-antenna-gds-break
 
 # both grades and the derivative, each in its base and flight revision, built from scratch side by
 # side, every sign-off check on the six configurations, then the project's own checks on each;
 # signoff's verdicts and the own checks' results are all printed, and any failure fails the target
-OWN_CHECKS = check-floorplan clock-report hold-share scan-shift xreset check-unloaded check-presetn
-FLIGHT_CHECKS = check-frozen clock-report hold-share scan-shift check-unloaded check-presetn
+OWN_CHECKS = check-floorplan clock-report hold-share scan-shift xreset check-unloaded check-presetn check-diodes check-diodes-break
+FLIGHT_CHECKS = check-frozen clock-report hold-share scan-shift check-unloaded check-presetn check-diodes
 GRADES = aisd aisd_150 aisd_2e
 SIGNOFF_CONFIGS = aisd aisd_flight aisd_150 aisd_150_flight aisd_2e aisd_2e_flight
 GRADE_THREADS = 5
@@ -107,7 +107,19 @@ signoff: grades
 	  VIEWS_CPUS=$(GRADE_CPUS_$(grade)) VIEWS_THREADS=4 > build/logs/views.$(grade).log 2>&1 & pids="$$pids $$!";) \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	$(foreach grade,$(GRADES),echo "== views of $(grade)"; tail -n 2 build/logs/views.$(grade).log;) \
-	echo "== check-abstract"; $(MAKE) --no-print-directory check-abstract || status=1; exit $$status
+	echo "== check-abstract"; $(MAKE) --no-print-directory check-abstract || status=1; \
+	echo "== antenna ratios of the six GDS"; $(MAKE) --no-print-directory antenna-gds-all || status=1; exit $$status
+
+# the GDS antenna check of the six revisions side by side, two threads each, a base and its flight
+# on their grade's CPUs
+antenna-gds-all:
+	@mkdir -p build/logs
+	@status=0; pids=""; \
+	$(foreach config,$(SIGNOFF_CONFIGS),$(MAKE) --no-print-directory check-antenna-gds BUILD=build/$(config) \
+	  FLOW_CPUS=$(GRADE_CPUS_$(subst _flight,,$(config))) ANTENNA_THREADS=2 > build/logs/antenna_gds.$(config).log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(foreach config,$(SIGNOFF_CONFIGS),echo "$(config): $$(grep '^check-antenna-gds: \(PASS\|FAIL\)' build/logs/antenna_gds.$(config).log)";) \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) $(FLIGHT) build/signoff

@@ -9,6 +9,13 @@ set base [read_cells $build/base.cells]
 set routed [read_cells $build/$::env(ECO_ROUTED).cells]
 set routed_nets [read_nets $build/$::env(ECO_ROUTED).nets]
 set block [ord::get_db_block]
+source $::env(FLOW_DIR)/diodes.tcl
+
+# the edits' new cells at the macros' pins get their diodes (flow/diodes.tcl)
+if {[macro_diodes]} {
+    legalize_changed $base
+    global_connect
+}
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
 foreach {layer adjustment} $route_adjustments {
@@ -112,6 +119,8 @@ if {[file exists $reports/6_4_route_drc.rpt]} {
 puts "router violations: $violations"
 if {$violations} { flow_error "the router left $violations violations" }
 if {[check_antennas -report_file $reports/6_4_antennas.txt]} { flow_error "antenna violations remain" }
+set missing [macro_pins_without_diode]
+if {[llength $missing]} { flow_error "[llength $missing] macro pins without a diode: [lrange $missing 0 4]" }
 report_changes $stage $base
 write_cells $build/$stage.cells
 write_nets $build/$stage.nets

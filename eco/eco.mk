@@ -11,10 +11,10 @@ eco_content = $(shell { echo '$(2)'; cat $(1); } | sha1sum | cut -c1-40)
 ECO_SLEW_HASH := $(call eco_content,flow/common.tcl $(SETTINGS_FILES) eco/settings.tcl eco/common.tcl eco/1_slew.tcl $(FLIGHT_FUNC_SDC),$(FINAL_HASH))
 ECO_HOLD_HASH := $(call eco_content,eco/2_hold.tcl,$(ECO_SLEW_HASH))
 ECO_SHIFT_HASH := $(call eco_content,eco/2_hold.tcl $(FLIGHT_SHIFT_SDC),$(ECO_HOLD_HASH))
-ECO_ROUTE_HASH := $(call eco_content,eco/4_route.tcl,$(ECO_SHIFT_HASH))
+ECO_ROUTE_HASH := $(call eco_content,eco/4_route.tcl flow/diodes.tcl,$(ECO_SHIFT_HASH))
 ECO_HOLD2_HASH := $(call eco_content,eco/2_hold.tcl,$(ECO_ROUTE_HASH))
 ECO_SHIFT2_HASH := $(call eco_content,eco/2_hold.tcl $(FLIGHT_SHIFT_SDC),$(ECO_HOLD2_HASH))
-ECO_ROUTE2_HASH := $(call eco_content,eco/4_route.tcl,$(ECO_SHIFT2_HASH))
+ECO_ROUTE2_HASH := $(call eco_content,eco/4_route.tcl flow/diodes.tcl,$(ECO_SHIFT2_HASH))
 ECO_FINAL_HASH := $(call eco_content,flow/finish.tcl,$(ECO_ROUTE2_HASH))
 ECO_CHECK_HASH := $(call eco_content,eco/timing.tcl eco/check.tcl,$(ECO_FINAL_HASH))
 

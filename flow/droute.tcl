@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/diodes.tcl
 # The repair rounds run in a session of their own, which reads the database as the first routing
 # left it (ROUTE_ROUNDS_SESSION set); see below.
 set rounds_session [info exists ::env(ROUTE_ROUNDS_SESSION)]
@@ -204,7 +205,10 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     with_test_ports_free { repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin }
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
     in_shift_mode { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent }
+    # the repair's new cells at the macros' pins get their diodes
+    macro_diodes
     detailed_placement
+    global_connect
 
     set touched {}
     foreach inst [$block getInsts] {
@@ -243,6 +247,8 @@ if {[llength $open]} {
     flow_error "[llength $open] nets without wires after routing: [lrange $open 0 9]"
 }
 puts "open nets after routing: 0"
+set missing [macro_pins_without_diode]
+if {[llength $missing]} { flow_error "[llength $missing] macro pins without a diode: [lrange $missing 0 4]" }
 
 set violations 0
 if {[file exists $reports/6_4_route_drc.rpt]} {

@@ -45,8 +45,8 @@ GPL_HASH := $(call content,flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $
 DPL_HASH := $(call content,flow/common.tcl flow/detail_place.tcl flow/ties.tcl $(FLOW_SDC),$(GPL_HASH),placement ties)
 CTS_HASH := $(call content,flow/common.tcl flow/cts.tcl flow/clock_balance.tcl $(FLOW_SDC),$(DPL_HASH),clock tree)
 REPAIR_HASH := $(call content,flow/common.tcl flow/repair.tcl $(FLOW_SDC),$(CTS_HASH),clock tree timing repair)
-GRT_HASH := $(call content,flow/common.tcl flow/groute.tcl $(FLOW_SDC),$(REPAIR_HASH),clock tree timing repair routing)
-DRT_HASH := $(call content,flow/common.tcl flow/droute.tcl flow/clock_balance.tcl,$(GRT_HASH),clock tree routing route repair)
+GRT_HASH := $(call content,flow/common.tcl flow/groute.tcl flow/diodes.tcl $(FLOW_SDC),$(REPAIR_HASH),clock tree timing repair routing)
+DRT_HASH := $(call content,flow/common.tcl flow/droute.tcl flow/clock_balance.tcl flow/diodes.tcl,$(GRT_HASH),clock tree routing route repair)
 OPEN_HASH := $(call content,flow/common.tcl eco/common.tcl flow/route_open.tcl,$(DRT_HASH),routing extraction route repair)
 FINAL_HASH := $(call content,flow/common.tcl flow/finish.tcl,$(OPEN_HASH),kit finish)
 
@@ -193,3 +193,49 @@ check-presetn-break:
 	@if $(MAKE) --no-print-directory check-presetn PRESETN_BREAK=1 PRESETN_NETLIST=$(PRESETN_NETLIST); then \
 	  echo "check-presetn-break: FAIL: the check passed a netlist with presetn's assertion reaching the request"; exit 1; \
 	else echo "check-presetn-break: PASS: the check failed the broken netlist"; fi
+
+# an antenna diode beside every SRAM macro input and every cell input that a macro output drives,
+# in a saved database (flow/diodes.tcl); DIODE_BREAK=1 removes one diode in memory first, and the
+# check must then fail
+DIODE_ODB ?= $(BUILD)/6_final.odb
+DIODE_BREAK ?=
+
+.PHONY: check-diodes check-diodes-break
+check-diodes:
+	@mkdir -p $(BUILD)/logs
+	@$(FLOW_ENV) DIODE_ODB=$(DIODE_ODB) $(if $(DIODE_BREAK),DIODE_BREAK=1) taskset -c $(FLOW_CPUS) \
+	  $(OPENROAD) -no_init -exit scripts/check_diodes.tcl > $(BUILD)/logs/diodes.$(notdir $(DIODE_ODB))$(if $(DIODE_BREAK),.break).log 2>&1; \
+	  status=$$?; grep "^check-diodes\|^without\|^break" $(BUILD)/logs/diodes.$(notdir $(DIODE_ODB))$(if $(DIODE_BREAK),.break).log; \
+	  grep -q "^check-diodes: PASS" $(BUILD)/logs/diodes.$(notdir $(DIODE_ODB))$(if $(DIODE_BREAK),.break).log && exit $$status; exit 1
+
+check-diodes-break:
+	@if $(MAKE) --no-print-directory check-diodes DIODE_BREAK=1 DIODE_ODB=$(DIODE_ODB); then \
+	  echo "check-diodes-break: FAIL: the check passed a database with a macro pin's diode removed"; exit 1; \
+	else echo "check-diodes-break: PASS: the check failed the database with a diode removed"; fi
+
+# Antenna ratios of a final GDS with the SRAM macros' layouts, by a strict copy of the kit's
+# antenna deck that scripts/antenna_gds.py writes at run time (a driver or diode counts only from
+# the metal that joins it); over half an hour a revision. check-antenna-gds-break runs it on a
+# macro with a Metal2 plate on an input, and that run must fail.
+ANTENNA_GDS ?= $(BUILD)/6_final.gds
+ANTENNA_THREADS ?= 4
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: check-antenna-gds check-antenna-gds-break
+check-antenna-gds:
+	@mkdir -p $(BUILD)/logs
+	@taskset -c $(FLOW_CPUS) $(KLAYOUT_PYTHON) scripts/antenna_gds.py --gds $(ANTENNA_GDS) --top aisd \
+	  --work $(BUILD)/antenna_gds --threads $(ANTENNA_THREADS) > $(BUILD)/logs/antenna_gds.log 2>&1; status=$$?; \
+	  grep "^check-antenna-gds" $(BUILD)/logs/antenna_gds.log; grep -m 20 "^failing\|^standing" $(BUILD)/logs/antenna_gds.log; \
+	  grep -q "^check-antenna-gds: PASS" $(BUILD)/logs/antenna_gds.log && exit $$status; exit 1
+
+check-antenna-gds-break:
+	@mkdir -p build/logs
+	@if $(KLAYOUT_PYTHON) scripts/antenna_gds.py --break --work build/antenna_gds_break --threads 2 \
+	    > build/logs/antenna_gds_break.log 2>&1; then \
+	  echo "check-antenna-gds-break: FAIL: the check passed a macro input with a 200 um Metal2 plate"; exit 1; \
+	elif grep -q "^check-antenna-gds: FAIL: [0-9]* antenna items" build/logs/antenna_gds_break.log; then \
+	  grep "^check-antenna-gds" build/logs/antenna_gds_break.log; \
+	  echo "check-antenna-gds-break: PASS: the check failed the macro input with the plate on its antenna items"; \
+	else grep "^check-antenna-gds" build/logs/antenna_gds_break.log; \
+	  echo "check-antenna-gds-break: FAIL: the check stopped before it judged the antenna items"; exit 1; fi

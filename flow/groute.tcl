@@ -4,6 +4,12 @@ set ::clock_tree_built 1
 read_constraints
 set_parasitics
 set_cell_limits
+source $::env(FLOW_DIR)/diodes.tcl
+
+# diodes beside the macros' pins (see diodes.tcl), legalized before the first route
+macro_diodes
+detailed_placement
+global_connect
 
 # The clock layer range binds only the tree's upper nets, those that drive buffers and gates.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
@@ -30,6 +36,7 @@ while {$round == 0 || ($round < 2 && ([worst_slack max slow] < 0 || [worst_slack
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
     in_shift_mode { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent }
     global_route -start_incremental
+    macro_diodes
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/6_3_congestion_repair.rpt
     estimate_parasitics -global_routing
@@ -41,6 +48,8 @@ repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $ant
 check_placement -verbose
 global_connect
 check_antennas -report_file $reports/6_3_antennas.txt
+set missing [macro_pins_without_diode]
+if {[llength $missing]} { flow_error "[llength $missing] macro pins without a diode: [lrange $missing 0 4]" }
 
 estimate_parasitics -global_routing
 report_timing_summary 6_3_grt

@@ -128,6 +128,10 @@ set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10
 set route_antenna_rounds 3
+# a diode on the net within this many um of each macro input, each input port that drives a cell,
+# and each cell input that either drives (flow/diodes.tcl); legalization put port diodes up to
+# 40 um from their pins, beyond the rows that the input buffers fill
+set macro_diode_reach 40.0
 
 # extraction
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
