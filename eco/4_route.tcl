@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 source $::env(FLOW_DIR)/diodes.tcl
 
 # the edits' new cells at the macros' pins get their diodes (flow/diodes.tcl)
-if {[macro_diodes]} {
+if {[macro_diodes 0]} {
     legalize_changed $base
     global_connect
 }

@@ -17,7 +17,8 @@
 # those nets, and the diodes that the antenna repair adds beside a pin count as well.
 #
 # A pin is a list {iterm OBJECT} or {bterm OBJECT}. macro_diodes returns the number of diodes added;
-# the caller legalizes them, connects their supplies and routes their nets.
+# the caller legalizes them (those of input pins are legalized here, see below), connects their
+# supplies and routes their nets.
 
 proc diode_cell_input {iterm} {
     global antenna_cell
@@ -161,7 +162,64 @@ proc new_diode_location {pin width height} {
     }
 }
 
-proc macro_diodes {} {
+# Free sites for the diodes of input pins. Legalized like the others, they landed up to 60 um
+# from the pins, behind the input buffers and the logic that fill the rows at the edge. So each
+# gets the free site nearest to its pin, in dbu, among the rows' sites that no macro, fixed cell,
+# hard blockage or diode placed here covers; the caller holds it FIRM while detailed_placement
+# moves the other cells out of its way.
+proc diode_obstacles {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {PLACED UNPLACED NONE}} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}
+
+proc diode_site_free {lx ly ux uy boxes} {
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$lx < $bx1 && $bx0 < $ux && $ly < $by1 && $by0 < $uy} { return 0 }
+    }
+    return 1
+}
+
+proc port_diode_site {x y width height obstacles} {
+    set best {}
+    set best_cost inf
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] - [$box yMin] < $height} continue
+        set dy [expr {abs([$box yMin] - $y)}]
+        if {$dy >= $best_cost || $dy > 60000} continue
+        set pitch [[$row getSite] getWidth]
+        set first [expr {[$box xMin] + int(round(double($x - [$box xMin]) / $pitch)) * $pitch}]
+        for {set step 0} {$step <= 400} {incr step} {
+            if {$dy + ($step - 1) * $pitch >= $best_cost} break
+            foreach origin [lsort -unique [list [expr {$first - $step * $pitch}] [expr {$first + $step * $pitch}]]] {
+                if {$origin < [$box xMin] || $origin + $width > [$box xMax]} continue
+                set cost [expr {$dy + abs($origin - $x)}]
+                if {$cost >= $best_cost} continue
+                if {![diode_site_free $origin [$box yMin] [expr {$origin + $width}] [expr {[$box yMin] + $height}] $obstacles]} continue
+                set best_cost $cost
+                set best [list $origin [$box yMin]]
+            }
+        }
+    }
+    return $best
+}
+
+# firm_ports 1: the diodes of input pins are put on free sites and held while detailed_placement
+# runs here; 0 (the flight ECO, which must move no cell of the base): they are left to the caller's
+# legalization like the others.
+proc macro_diodes {{firm_ports 1}} {
     global antenna_cell
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $antenna_cell]
@@ -174,17 +232,33 @@ proc macro_diodes {} {
     set served [assign_macro_diodes $pins]
     set index 0
     set added 0
+    set firm {}
+    set obstacles [expr {$firm_ports ? [diode_obstacles] : {}}]
     foreach pin $pins {
         if {[dict exists $served [diode_pin_key $pin]]} continue
         while {[$block findInst macro_diode_$index] ne "NULL"} { incr index }
         set diode [odb::dbInst_create $block $master macro_diode_$index]
         [$diode findITerm $diode_pin] connect [diode_pin_net $pin]
         lassign [new_diode_location $pin [$master getWidth] [$master getHeight]] x y
-        $diode setLocation [expr {int($x)}] [expr {int($y)}]
+        set x [expr {int($x)}]
+        set y [expr {int($y)}]
+        if {$firm_ports && [lindex $pin 0] eq "bterm"} {
+            set site [port_diode_site $x $y [$master getWidth] [$master getHeight] $obstacles]
+            if {![llength $site]} { flow_error "no free site for the diode of [diode_pin_name $pin]" }
+            lassign $site x y
+            lappend obstacles [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
+            lappend firm $diode
+        }
+        $diode setLocation $x $y
         $diode setPlacementStatus PLACED
         incr added
     }
-    puts "macro diodes: [llength $pins] pins, [dict size $served] served already, $added diodes added"
+    if {[llength $firm]} {
+        foreach diode $firm { $diode setPlacementStatus FIRM }
+        detailed_placement
+        foreach diode $firm { $diode setPlacementStatus PLACED }
+    }
+    puts "macro diodes: [llength $pins] pins, [dict size $served] served already, $added diodes added, [llength $firm] on free sites beside input pins"
     return $added
 }
 
