@@ -162,11 +162,11 @@ proc new_diode_location {pin width height} {
     }
 }
 
-# Free sites for the diodes of input pins. Legalized like the others, they landed up to 60 um
-# from the pins, behind the input buffers and the logic that fill the rows at the edge. So each
-# gets the free site nearest to its pin, in dbu, among the rows' sites that no macro, fixed cell,
-# hard blockage or diode placed here covers; the caller holds it FIRM while detailed_placement
-# moves the other cells out of its way.
+# Free sites for the diodes of input pins. The input buffers and the logic behind them fill the
+# rows at the block's edge, so the legalizer would put these diodes beyond them, up to 60 um from
+# their pins. Each instead gets the free site nearest to its pin, in dbu, among the rows' sites
+# that no macro, fixed cell, hard blockage or diode placed here covers, and is held FIRM while
+# detailed_placement moves the other cells out of its way.
 proc diode_obstacles {} {
     set block [ord::get_db_block]
     set boxes {}

@@ -129,8 +129,8 @@ set antenna_iterations 5
 set antenna_margin 10
 set route_antenna_rounds 3
 # a diode on the net within this many um of each macro input, each input port that drives a cell,
-# and each cell input that either drives (flow/diodes.tcl); legalization put port diodes up to
-# 40 um from their pins, beyond the rows that the input buffers fill
+# and each cell input that either drives (flow/diodes.tcl); the diodes of the input buffers at
+# the edge of the block stand behind the rows that the buffers fill
 set macro_diode_reach 40.0
 
 # extraction
