@@ -92,10 +92,26 @@ proc diode_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# diodes on the net of each pin, each given to the nearest pin within reach; returns a dict from
-# pin key to diode instance, for the pins that have one
+# diodes on the net of each pin, matched to the pins within reach so that as many pins as possible
+# have one (augmenting paths, each pin trying its nearest diodes first); returns a dict from pin key
+# to diode instance, for the pins that have one
+proc diode_augment {key seen_name} {
+    upvar 1 $seen_name seen
+    global diode_candidates diode_owner
+    foreach diode [dict get $diode_candidates $key] {
+        set name [$diode getName]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        if {![dict exists $diode_owner $name] || [diode_augment [lindex [dict get $diode_owner $name] 0] seen]} {
+            dict set diode_owner $name [list $key $diode]
+            return 1
+        }
+    }
+    return 0
+}
+
 proc assign_macro_diodes {pins} {
-    global antenna_cell macro_diode_reach
+    global antenna_cell macro_diode_reach diode_candidates diode_owner
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set reach [expr {$macro_diode_reach * $dbu}]
     set by_net {}
@@ -107,23 +123,28 @@ proc assign_macro_diodes {pins} {
         foreach term [$net getITerms] {
             if {[[[$term getInst] getMaster] getName] eq $antenna_cell} { lappend diodes [$term getInst] }
         }
-        # pairs by distance, nearest first
-        set pairs {}
+        if {![llength $diodes]} continue
+        set diode_candidates {}
+        set order {}
         foreach pin $net_pins {
             lassign [diode_pin_xy $pin] px py
+            set near {}
             foreach diode $diodes {
                 lassign [diode_centre $diode] dx dy
                 set distance [expr {abs($px - $dx) + abs($py - $dy)}]
-                if {$distance <= $reach} { lappend pairs [list $distance $pin $diode] }
+                if {$distance <= $reach} { lappend near [list $distance $diode] }
             }
+            set near [lsort -integer -index 0 $near]
+            dict set diode_candidates [diode_pin_key $pin] [lmap pair $near {lindex $pair 1}]
+            lappend order [list [expr {[llength $near] ? [lindex $near 0 0] : $reach}] [diode_pin_key $pin]]
         }
-        set used {}
-        foreach pair [lsort -integer -index 0 $pairs] {
-            lassign $pair distance pin diode
-            set key [diode_pin_key $pin]
-            if {[dict exists $served $key] || [dict exists $used [$diode getName]]} continue
-            dict set served $key $diode
-            dict set used [$diode getName] 1
+        set diode_owner {}
+        foreach item [lsort -integer -index 0 $order] {
+            set seen {}
+            diode_augment [lindex $item 1] seen
+        }
+        dict for {name owner} $diode_owner {
+            dict set served [lindex $owner 0] [lindex $owner 1]
         }
     }
     return $served
@@ -162,64 +183,114 @@ proc new_diode_location {pin width height} {
     }
 }
 
-# Free sites for the diodes of input pins. The input buffers and the logic behind them fill the
-# rows at the block's edge, so the legalizer would put these diodes beyond them, up to 60 um from
-# their pins. Each instead gets the free site nearest to its pin, in dbu, among the rows' sites
-# that no macro, fixed cell, hard blockage or diode placed here covers, and is held FIRM while
-# detailed_placement moves the other cells out of its way.
-proc diode_obstacles {} {
+# Sites for new diodes. The legalizer alone would put a diode wherever the nearest gap is: at the
+# block's edge, where the input buffers and the logic behind them fill the rows, up to 60 um from
+# its pin. So each new diode takes the site nearest to its pin that no cell covers, within
+# $macro_diode_free_reach um, or else the nearest site that no macro, fixed cell, hard blockage or
+# other new diode covers; it is held FIRM while detailed_placement moves the other cells out of its
+# way. Sites are kept in a map of each row: 0 free, 1 taken for good, 2 under a movable cell.
+proc diode_site_map {} {
+    global diode_map diode_base_x diode_base_y diode_pitch diode_height
     set block [ord::get_db_block]
-    set boxes {}
+    set core [$block getCoreArea]
+    set rows [$block getRows]
+    set site [[lindex $rows 0] getSite]
+    set diode_pitch [$site getWidth]
+    set diode_height [$site getHeight]
+    set diode_base_x [$core xMin]
+    set diode_base_y [$core yMin]
+    set columns [expr {([$core xMax] - $diode_base_x) / $diode_pitch + 1}]
+    set count [expr {([$core yMax] - $diode_base_y) / $diode_height + 1}]
+    set diode_map [lrepeat $count [lrepeat $columns 1]]
+    foreach row $rows {
+        set box [$row getBBox]
+        if {[$box dy] != $diode_height || ([$box yMin] - $diode_base_y) % $diode_height
+            || ([$box xMin] - $diode_base_x) % $diode_pitch} {
+            flow_error "row [$row getName] is off the site grid of the diode map"
+        }
+        set index [expr {([$box yMin] - $diode_base_y) / $diode_height}]
+        set first [expr {([$box xMin] - $diode_base_x) / $diode_pitch}]
+        set last [expr {([$box xMax] - $diode_base_x) / $diode_pitch - 1}]
+        set line [lindex $diode_map $index]
+        for {set k $first} {$k <= $last} {incr k} { lset line $k 0 }
+        lset diode_map $index $line
+    }
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] in {PLACED UNPLACED NONE}} continue
-        set box [$inst getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set status [$inst getPlacementStatus]
+        if {$status in {UNPLACED NONE}} continue
+        diode_site_mark [$inst getBBox] [expr {$status eq "PLACED" && ![[$inst getMaster] isBlock] ? 2 : 1}]
     }
     foreach blockage [$block getBlockages] {
-        if {[$blockage isSoft]} continue
-        set box [$blockage getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {![$blockage isSoft]} { diode_site_mark [$blockage getBBox] 1 }
     }
-    return $boxes
 }
 
-proc diode_site_free {lx ly ux uy boxes} {
-    foreach box $boxes {
-        lassign $box bx0 by0 bx1 by1
-        if {$lx < $bx1 && $bx0 < $ux && $ly < $by1 && $by0 < $uy} { return 0 }
+proc diode_site_mark {box value} {
+    global diode_map diode_base_x diode_base_y diode_pitch diode_height
+    set rows [llength $diode_map]
+    set columns [llength [lindex $diode_map 0]]
+    set r0 [expr {max(0, ([$box yMin] - $diode_base_y) / $diode_height)}]
+    set r1 [expr {min($rows - 1, ([$box yMax] - $diode_base_y - 1) / $diode_height)}]
+    set c0 [expr {max(0, ([$box xMin] - $diode_base_x) / $diode_pitch)}]
+    set c1 [expr {min($columns - 1, ([$box xMax] - $diode_base_x - 1) / $diode_pitch)}]
+    for {set r $r0} {$r <= $r1} {incr r} {
+        for {set c $c0} {$c <= $c1} {incr c} {
+            if {[lindex $diode_map $r $c] != 1} { lset diode_map $r $c $value }
+        }
     }
-    return 1
 }
 
-proc port_diode_site {x y width height obstacles} {
+# the nearest site, from the lower left corner x y in dbu, whose columns all hold at most limit,
+# within reach dbu; empty if none
+proc diode_site_search {x y sites limit reach} {
+    global diode_map diode_base_x diode_base_y diode_pitch diode_height
+    set rows [llength $diode_map]
+    set columns [llength [lindex $diode_map 0]]
+    set home_r [expr {int(round(double($y - $diode_base_y) / $diode_height))}]
+    set home_c [expr {int(round(double($x - $diode_base_x) / $diode_pitch))}]
     set best {}
-    set best_cost inf
-    foreach row [[ord::get_db_block] getRows] {
-        set box [$row getBBox]
-        if {[$box yMax] - [$box yMin] < $height} continue
-        set dy [expr {abs([$box yMin] - $y)}]
-        if {$dy >= $best_cost || $dy > 60000} continue
-        set pitch [[$row getSite] getWidth]
-        set first [expr {[$box xMin] + int(round(double($x - [$box xMin]) / $pitch)) * $pitch}]
-        for {set step 0} {$step <= 400} {incr step} {
-            if {$dy + ($step - 1) * $pitch >= $best_cost} break
-            foreach origin [lsort -unique [list [expr {$first - $step * $pitch}] [expr {$first + $step * $pitch}]]] {
-                if {$origin < [$box xMin] || $origin + $width > [$box xMax]} continue
-                set cost [expr {$dy + abs($origin - $x)}]
-                if {$cost >= $best_cost} continue
-                if {![diode_site_free $origin [$box yMin] [expr {$origin + $width}] [expr {[$box yMin] + $height}] $obstacles]} continue
-                set best_cost $cost
-                set best [list $origin [$box yMin]]
+    set best_cost $reach
+    for {set step 0} {$step * $diode_height <= $best_cost} {incr step} {
+        foreach r [lsort -unique [list [expr {$home_r - $step}] [expr {$home_r + $step}]]] {
+            if {$r < 0 || $r >= $rows} continue
+            set dy [expr {abs($diode_base_y + $r * $diode_height - $y)}]
+            set line [lindex $diode_map $r]
+            for {set offset 0} {$dy + ($offset - 1) * $diode_pitch <= $best_cost} {incr offset} {
+                foreach c [lsort -unique [list [expr {$home_c - $offset}] [expr {$home_c + $offset}]]] {
+                    if {$c < 0 || $c + $sites > $columns} continue
+                    set free 1
+                    for {set k $c} {$k < $c + $sites} {incr k} {
+                        if {[lindex $line $k] > $limit} { set free 0; break }
+                    }
+                    if {!$free} continue
+                    set cost [expr {$dy + abs($diode_base_x + $c * $diode_pitch - $x)}]
+                    if {$cost < $best_cost || ![llength $best]} {
+                        set best_cost $cost
+                        set best [list $r $c]
+                    }
+                }
+                if {[llength $best] && $dy + $offset * $diode_pitch >= $best_cost} break
             }
         }
     }
     return $best
 }
 
-# firm_ports 1: the diodes of input pins are put on free sites and held while detailed_placement
-# runs here; 0 (the flight ECO, which must move no cell of the base): they are left to the caller's
-# legalization like the others.
-proc macro_diodes {{firm_ports 1}} {
+proc diode_site {x y width} {
+    global diode_map diode_base_x diode_base_y diode_pitch diode_height macro_diode_free_reach
+    set sites [expr {($width + $diode_pitch - 1) / $diode_pitch}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set site [diode_site_search $x $y $sites 0 [expr {$macro_diode_free_reach * $dbu}]]
+    if {![llength $site]} { set site [diode_site_search $x $y $sites 2 [expr {1000.0 * $dbu}]] }
+    if {![llength $site]} { return {} }
+    lassign $site r c
+    for {set k $c} {$k < $c + $sites} {incr k} { lset diode_map $r $k 1 }
+    return [list [expr {$diode_base_x + $c * $diode_pitch}] [expr {$diode_base_y + $r * $diode_height}]]
+}
+
+# firm 1: new diodes are put on sites as above and held while detailed_placement runs here; 0 (the
+# flight ECO, which must move no cell of the base): they are left to the caller's legalization.
+proc macro_diodes {{firm 1}} {
     global antenna_cell
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $antenna_cell]
@@ -231,9 +302,9 @@ proc macro_diodes {{firm_ports 1}} {
     set pins [macro_diode_pins]
     set served [assign_macro_diodes $pins]
     set index 0
-    set added 0
-    set firm {}
-    set obstacles [expr {$firm_ports ? [diode_obstacles] : {}}]
+    set added {}
+    set covering 0
+    if {$firm && [dict size $served] < [llength $pins]} { diode_site_map }
     foreach pin $pins {
         if {[dict exists $served [diode_pin_key $pin]]} continue
         while {[$block findInst macro_diode_$index] ne "NULL"} { incr index }
@@ -242,24 +313,22 @@ proc macro_diodes {{firm_ports 1}} {
         lassign [new_diode_location $pin [$master getWidth] [$master getHeight]] x y
         set x [expr {int($x)}]
         set y [expr {int($y)}]
-        if {$firm_ports && [lindex $pin 0] eq "bterm"} {
-            set site [port_diode_site $x $y [$master getWidth] [$master getHeight] $obstacles]
+        if {$firm} {
+            set site [diode_site $x $y [$master getWidth]]
             if {![llength $site]} { flow_error "no free site for the diode of [diode_pin_name $pin]" }
             lassign $site x y
-            lappend obstacles [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
-            lappend firm $diode
         }
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
-        incr added
+        lappend added $diode
     }
-    if {[llength $firm]} {
-        foreach diode $firm { $diode setPlacementStatus FIRM }
+    if {$firm && [llength $added]} {
+        foreach diode $added { $diode setPlacementStatus FIRM }
         detailed_placement
-        foreach diode $firm { $diode setPlacementStatus PLACED }
+        foreach diode $added { $diode setPlacementStatus PLACED }
     }
-    puts "macro diodes: [llength $pins] pins, [dict size $served] served already, $added diodes added, [llength $firm] on free sites beside input pins"
-    return $added
+    puts "macro diodes: [llength $pins] pins, [dict size $served] served already, [llength $added] diodes added"
+    return [llength $added]
 }
 
 # Pins without a diode within reach, as {pin net} pairs; the routed database must have none.

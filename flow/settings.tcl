@@ -129,9 +129,10 @@ set antenna_iterations 5
 set antenna_margin 10
 set route_antenna_rounds 3
 # a diode on the net within this many um of each macro input, each input port that drives a cell,
-# and each cell input that either drives (flow/diodes.tcl); the diodes of the input buffers at
-# the edge of the block stand behind the rows that the buffers fill
+# and each cell input that either drives (flow/diodes.tcl); a new diode takes the nearest site
+# that no cell covers within the free reach, or else the nearest site that no fixed cell covers
 set macro_diode_reach 40.0
+set macro_diode_free_reach 12.0
 
 # extraction
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
