@@ -147,6 +147,17 @@ TopMetal2  not used                            none
 No chip wire may cross the block below TopMetal2. Cut layers carry no obstruction. The only via
 that the chip places over the block is TopVia2 onto the supply straps.
 
+Antennas
+--------
+
+The abstract carries no antenna data. Inside the block, every input pin that drives a cell has an
+antenna diode (``sg13g2_antennanp``) beside it, and each cell input that such a pin drives has
+another, so the chip's wire to an input pin adds to no unprotected gate of the block. The 33 inputs
+that nothing reads join no gate and have no diode. The block's output drivers reach their pins
+only through the block's own wiring, so the chip should put a diode beside each gate that an
+output drives, as for any hard block. Inside the block the SRAM macros have the same diodes
+(AISD decoder specification, section Antenna diodes).
+
 Clocks
 ------
 

@@ -952,6 +952,32 @@ repairs may also use the band. The repair stage reports how many cells the bands
 release 1.3 the blockages stayed in place to the end, so the bands were empty in every routed
 database (about 140,000 um2 of the three-engine core) and the delay cells sat just outside them.
 
+Antenna diodes
+~~~~~~~~~~~~~~
+
+The SRAM macros' abstracts give each pin only its own layer's wire and gate area. In the macros'
+layouts an input's gates are joined through further wiring, up to 41% of the antenna ratio's
+limit of 200, and an output's driver reaches the pin only through the macro's own metal, so the
+gates that it drives have no driver joined on the lower metals. The flow's antenna check reads the
+abstracts, so it passes such nets even where they break the rule in the GDS. The same holds for
+the block's own input pins, whose wire in the chip adds to the gates that they drive here.
+
+So an antenna diode (``sg13g2_antennanp``) stands on the net beside each of these pins:
+
+- every macro input, and every cell input that a macro output drives;
+- every input pin that drives a cell, and every cell input that an input pin drives (the inputs
+  that nothing reads join no gate and have none).
+
+Each diode serves one pin, within 40 um of it. The flow places them after the clock tree's
+repair, before global routing, each on the nearest row site to its pin that no cell covers within
+12 um, or else on the nearest that no fixed cell covers, where the other cells make room for it;
+the macros' diodes so stand in the pin edge bands. At the input pins, where the pins' own diodes,
+their buffers and the buffers' diodes crowd the rows next to the edge, diodes stand up to 30 um
+from their pins. The flow adds diodes again for any
+pin that a later repair or the flight ECO creates, and the route stages stop if a pin has none. ``make check-diodes`` checks a routed database, and
+``make check-antenna-gds`` checks each final GDS with a strict copy of the kit's antenna deck, in
+which a driver or a diode protects a gate only on the layers from the one that joins it upwards.
+
 Power grid
 ----------
 

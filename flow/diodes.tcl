@@ -134,12 +134,12 @@ proc assign_macro_diodes {pins} {
                 set distance [expr {abs($px - $dx) + abs($py - $dy)}]
                 if {$distance <= $reach} { lappend near [list $distance $diode] }
             }
-            set near [lsort -integer -index 0 $near]
+            set near [lsort -real -index 0 $near]
             dict set diode_candidates [diode_pin_key $pin] [lmap pair $near {lindex $pair 1}]
             lappend order [list [expr {[llength $near] ? [lindex $near 0 0] : $reach}] [diode_pin_key $pin]]
         }
         set diode_owner {}
-        foreach item [lsort -integer -index 0 $order] {
+        foreach item [lsort -real -index 0 $order] {
             set seen {}
             diode_augment [lindex $item 1] seen
         }
