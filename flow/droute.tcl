@@ -201,7 +201,9 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     }
     with_test_ports_free { repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin }
     buffer_detours $round
-    repair_timing -setup -setup_margin $route_repair_setup_margin
+    # No buffer is removed here: inside the incremental global route, removing one merges the
+    # routes of its two nets, and that merge can fail (GRT-0703) and stop the session.
+    repair_timing -setup -setup_margin $route_repair_setup_margin -skip_buffer_removal
     with_test_ports_free { repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin }
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
     in_shift_mode { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent }
