@@ -4,8 +4,12 @@ source $::env(GRADE_SETTINGS)
 set eco_slew_margin 10
 set eco_cap_margin 10
 # The flow's extraction read fast-corner hold at most 4.8 ps more optimistic than sign-off on any
-# endpoint of the 1.0 flight (hold-gap-1), so the margin is that gap rounded up.
-set eco_hold_margin 0.005
+# endpoint of the 1.0 flight (hold-gap-1). Input port paths differ more, since the port budgets
+# refer to the register at the mean clock arrival, which this session picks with three corners
+# loaded and sign-off with one: on the derivative's flight of rel10 the ECO read +0.019 ns at the
+# fast corner where sign-off read -0.0085 ns (smp_data[26] to u_loader/capture_data[26]_reg), a gap
+# of 27.5 ps. The margin covers that gap.
+set eco_hold_margin 0.035
 set eco_hold_buffer_percent 2
 set eco_setup_margin 0.02
 set eco_change_percent 4.0
