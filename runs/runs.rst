@@ -272,3 +272,59 @@ ci-18     ef0b81a   .ci/run in a clean clone, empty HOME, nice 19,        passes
 ========  ========  ====================================================  ==============================
 
 Record: runs/release-1.3.rst, section Release run on the presetn mend.
+
+Release 1.3, antenna diodes
+---------------------------
+
+========  ========  ====================================================  ==============================
+Run       Commit    What                                                  Result
+========  ========  ====================================================  ==============================
+diode-1   none      diodes inserted by hand on the derivative's           3,032 pins before the tree
+                    placed and clock-tree databases (reach 20 um)         (clock sinks included);
+                                                                          after the tree, 2,298, of
+                                                                          which 1,943 lost their diode
+                                                                          to legalization before the
+                                                                          bands opened, none after
+antbrk-1  none      strict antenna deck on the 256x16 macro with a        12 items, ratio 304.5, FAIL;
+                    Metal2 plate on A_ADDR[0], and with a diode joined    with the diode: 0 items
+                    to the plate
+rel10     92412cd   release run, empty build folder on a new machine:     stages unchanged by the later
+                    synthesis to the repaired tree                        commits
+rel10     5de583f   global route of all three                             grades stopped: 31 input pins
+          to                                                              without a diode; 150 MHz:
+          3906acf                                                         hold buffer without one;
+                                                                          derivative: integer sort
+                                                                          (runs/antenna.rst)
+rel10     3906acf   route stages of all three                             134.4 MHz and derivative
+                                                                          routed, 0 violations; 150
+                                                                          MHz stopped, GRT-0703
+rel10     7398378   150 MHz route stage again; 134.4 MHz rounds session   150 MHz: +0.186 ns setup
+                    replayed on its third round's database                (flow), lead 0.620 ns;
+                                                                          134.4 MHz: same figures as
+                                                                          its third round
+rel10     7398378   derivative flight, ECO hold margin 0.005 ns           ECO +0.019 ns hold fast;
+                                                                          sign-off --record FAIL,
+                                                                          -0.0085 ns on 19 inputs
+rel10     0a06bd7   the three flights, ECO hold margin 0.035 ns           derivative: 35 added, 1
+                                                                          resized; 134.4 MHz: 79, 4,
+                                                                          3 moved
+rel10-*   0a06bd7   signoff run --record, then --release, on the          134.4 MHz base --record PASS
+                    databases above (runs/antenna.rst)                    (29); derivative base
+                                                                          --record PASS (29),
+                                                                          --release PASS (30);
+                                                                          derivative flight --record
+                                                                          FAIL (slack, -0.005 ns hold
+                                                                          fast on 13 inputs)
+ant-rel10 0a06bd7   make check-antenna-gds on the final GDS               134.4 MHz base, 150 MHz base,
+                                                                          derivative base and flight:
+                                                                          0 items, PASS
+own-rel10 0a06bd7   own checks on rel10's databases                       pass on 134.4 MHz base,
+                                                                          derivative base and flight;
+                                                                          150 MHz base: clock-report
+                                                                          FAIL (macro lead 0.620 ns)
+========  ========  ====================================================  ==============================
+
+Record: runs/antenna.rst.
+
+ci-19: .ci/run in a clean clone of 0a06bd7 with an empty HOME, nice 19, beside rel10's sign-off
+runs: passed in 53 min 3 s (check-antenna-gds-break PASS: 12 items on the plate).

@@ -3,19 +3,19 @@ aisd,bench_bursts_per_s,60264
 aisd,bench_cycles,33754
 aisd,bench_latency_cycles,6439
 aisd,bench_turnaround_cycles,6696
-aisd,cell_area_um2,728935
+aisd,cell_area_um2,748964
 aisd,core_area_um2,2.96923e+06
 aisd,die_area_um2,3.04598e+06
-aisd,excepted_endpoints,304
+aisd,excepted_endpoints,312
 aisd,exceptions,14
-aisd,hold_slack_ns,0.004678
+aisd,hold_slack_ns,0.037044
 aisd,max_delays_ns,7.44
 aisd,period_ns,7.44
-aisd,power_mw,58.1998
-aisd,setup_slack_ns,0.485691
+aisd,power_mw,58.2805
+aisd,setup_slack_ns,0.611284
 aisd,synth_cells,43609
-aisd,timed_endpoints,27358
-aisd,wire_length_um,2.56857e+06
+aisd,timed_endpoints,27362
+aisd,wire_length_um,2.58852e+06
 aisd_150,bench_bursts_per_s,67251
 aisd_150,bench_cycles,33850
 aisd_150,bench_latency_cycles,6439
@@ -55,19 +55,19 @@ aisd_2e,bench_bursts_per_s,40210
 aisd_2e,bench_cycles,47136
 aisd_2e,bench_latency_cycles,6439
 aisd_2e,bench_turnaround_cycles,6696
-aisd_2e,cell_area_um2,499983
+aisd_2e,cell_area_um2,512595
 aisd_2e,core_area_um2,1.99671e+06
 aisd_2e,die_area_um2,2.05974e+06
-aisd_2e,excepted_endpoints,304
+aisd_2e,excepted_endpoints,312
 aisd_2e,exceptions,14
-aisd_2e,hold_slack_ns,0.019701
+aisd_2e,hold_slack_ns,0.011267
 aisd_2e,max_delays_ns,7.44
 aisd_2e,period_ns,7.44
-aisd_2e,power_mw,42.6916
-aisd_2e,setup_slack_ns,0.546258
+aisd_2e,power_mw,42.7283
+aisd_2e,setup_slack_ns,0.635413
 aisd_2e,synth_cells,29648
-aisd_2e,timed_endpoints,19162
-aisd_2e,wire_length_um,1.72285e+06
+aisd_2e,timed_endpoints,19166
+aisd_2e,wire_length_um,1.73508e+06
 aisd_2e_flight,bench_bursts_per_s,40210
 aisd_2e_flight,bench_cycles,47136
 aisd_2e_flight,bench_latency_cycles,6439

@@ -8,7 +8,7 @@ passes leaves on a 32-bit AXI4-Stream. An APB3 port sets the iteration cap and r
 The block is built on IHP SG13G2 as one hardened level with 15 SRAM macros, in a 134.4 MHz and a
 150 MHz speed grade of the same RTL and outline, and as a two-engine derivative with ten macros.
 
-![routed layout, 134.4 MHz base of rel9](runs/routed.png)
+![routed layout, 134.4 MHz base of rel10](runs/routed.png)
 
 ## Targets and measured figures
 
@@ -19,51 +19,73 @@ database, and the flight revision (flight model), a timing ECO on it for hold un
 and a max transition of 0.8 ns (doc/revisions.rst, doc/integration.rst). **Release 1.0 is commit
 22eaa1a**, **release 1.1 is commit 25ce0bc** and **release 1.2 is commit f4f75a5** (runs/).
 
-Release 1.3 was built again by the release run `rel9` after the APB interface's mend (commit
-fe6eae0): a fresh clone of commit 970fe07 with an empty build folder, one design per five CPUs
-(5 flow threads, 4 a sign-off run). Its route stages left band clock trunks open in the
-derivative and the 150 MHz base, so commit 0517029 added the stage `6_5_open`, and the same folders
-went on from the route stages' databases: `6_5_open`, finish, flight ECO, then `signoff run
---record` and, in a run of its own, `--release` on each configuration. The own checks were run at
-commit 4620685, whose `check-presetn` no longer counts a scan flip-flop's scan input (the run's
-own copy failed on it, runs/release-1.3.rst).
+Release 1.3 was laid out again by the release run `rel10` after the antenna fault of `rel9`
+(runs/antenna.rst): an empty build folder on a new machine, one design per five CPUs (5 flow
+threads, 4 a sign-off run). Synthesis to the repaired tree ran at 92412cd, global and detailed
+routing at the commits that runs/antenna.rst lists, and the three flights at commit 0a06bd7.
 
-**All six configurations are signed off**: SIGNOFF PASS with `--record` on the 134.4 MHz,
-150 MHz and derivative bases and flights. `--release`, each in a run of its own beside the locked files, gave SIGNOFF PASS on all six. Every own check passed on all six
-revisions, and so did `make check-views` and `make check-abstract`.
+**Release 1.3 is not signed off in `rel10`.** What was measured by the time the work landed:
+
+- The strict antenna check of the GDS (`make check-antenna-gds`) found no item on the 134.4 MHz
+  base, the 150 MHz base and the derivative's base and flight: the fault is gone from those four.
+  The 134.4 MHz flight's run had not ended, and the 150 MHz flight's layout was not finished.
+- `signoff run --record`: SIGNOFF PASS on the 134.4 MHz base (29 checks) and the derivative's base
+  (29); `--release` in a run of its own: SIGNOFF PASS on the derivative's base (30).
+- The derivative's flight **fails** sign-off's `slack` check: hold at the fast corner -0.005 ns on
+  13 sample input paths (`smp_data[8]` to `u_loader/capture_data[8]_reg/D`, worst), where the
+  flight ECO's own check read +0.035 ns. The ECO picks the port budgets' reference register with
+  three corners loaded, sign-off with one; the ECO's hold margin (0.035 ns since commit 0a06bd7,
+  0.005 ns before, which failed by -0.0085 ns on 19 such paths) does not cover that gap.
+- The 150 MHz base ended its route stage at +0.186 ns of setup on the flow's extraction, under the
+  0.27 ns that a base keeps for its flight, with a macro clock lead of 0.406 to 0.620 ns, outside
+  the plan's 0.4 to 0.6 ns, so its `make clock-report` fails. Its sign-off run had not ended.
+- The other sign-off runs (the 134.4 MHz and 150 MHz flights, the 150 MHz base, `--release` on the
+  134.4 MHz base) had not ended, and the views, `make check-views` and `make check-abstract` were
+  not run on `rel10`.
+
+The table gives `rel10`'s figures where its runs ended; the others are marked. Figures of `rel9`,
+the layout before the diodes, are in runs/release-1.3.rst.
 
 | target | limit | 134.4 MHz base | 134.4 MHz flight | 150 MHz base | 150 MHz flight | derivative base | derivative flight |
 |---|---|---|---|---|---|---|---|
-| setup, `clk` slow / typ / fast (`func`) | WNS >= 0 (7.440 / 6.667 ns); base keeps 0.27 ns for the flight | +0.486 / +1.792 / +2.409 ns | +0.486 / +1.792 / +2.409 ns | +0.356 / +1.473 / +1.922 ns | +0.356 / +1.473 / +1.922 ns | +0.546 / +1.815 / +2.404 ns | +0.546 / +1.815 / +2.404 ns |
-| hold, slow / typ / fast (`func`) | WNS >= 0 at 0.04 ns (base), 0.06 ns (flight) | +0.098 / +0.045 / +0.005 ns | +0.126 / +0.057 / +0.006 ns | +0.146 / +0.090 / +0.036 ns | +0.126 / +0.070 / +0.016 ns | +0.082 / +0.044 / +0.020 ns | +0.073 / +0.030 / +0.005 ns |
-| max transition, capacitance, fanout | constraints and Liberty | no pin over | no pin over | no pin over | no pin over | no pin over | no pin over |
-| workload power (sign-off) | <= 60.0 mW (134.4), <= 67.0 mW (150), <= 47.0 mW (derivative) | 58.20 mW | 58.20 mW | 64.71 mW | 64.71 mW | 42.69 mW | 42.69 mW |
-| bursts per second | >= 58,000, >= 64,800, >= 39,000 | 60,264 | 60,264 | 67,251 | 67,251 | 40,210 | 40,210 |
-| last sample to `msg_tlast`, turnaround | <= 6,600, <= 6,900 cycles | 6,439, 6,696 | 6,439, 6,696 | 6,439, 6,696 | 6,439, 6,696 | 6,439, 6,696 | 6,439, 6,696 |
-| flight change | <= 4% added or resized, <= 2% moved | n/a | 7 added, 0 resized, 0 moved | n/a | 10 added, 0 resized, 0 moved | n/a | 4 added, 1 resized, 1 moved |
-| die | 1.5:1; <= 3,144,000 / 3,046,000 / 2,110,000 um2 | 2,137.44 x 1,425.06 um, 3,045,980 um2 | same | 2,137.44 x 1,425.06 um, 3,045,980 um2 | same | 1,757.76 x 1,171.80 um, 2,059,743 um2 | same |
-| starting utilization | 52% (+-1) | 51.92% | same | 51.92% | same | 52.15% | same |
-| cells | about 30,000 (estimate) | 43,609 synthesized, 47,814 placed | 47,822 placed | 43,609 synthesized, 47,742 placed | 47,753 placed | 29,648 synthesized, 32,464 placed | 32,468 placed |
-| insertion, register skew, slow (`make clock-report`) | <= 3.0 ns, <= 0.6 ns | 2.241 ns, 0.390 ns | 2.246 ns, 0.394 ns | 2.154 ns, 0.448 ns | 2.154 ns, 0.448 ns | 1.960 ns, 0.445 ns | 1.915 ns, 0.399 ns |
-| macro clock lead, slow | 0.4 to 0.6 ns (plan) | 0.424 to 0.566 ns | 0.424 to 0.566 ns | 0.403 to 0.531 ns | 0.403 to 0.531 ns | 0.461 to 0.562 ns | 0.461 to 0.562 ns |
-| hold buffers | < 10% of cell area | 0.74% (329) | 0.74% (331) | 1.06% (476) | 1.07% (477) | 0.85% (261) | 0.85% (261) |
-| static IR drop | <= 3% per rail | 0.110% | 0.110% | 0.094% | 0.094% | 0.098% | 0.098% |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| hand-off views (`make check-views`) | every check | pass | pass | pass | pass | pass | pass |
-| own checks (floorplan or frozen parts, clock, hold share, scan shift, four-state reset, unloaded cells, presetn) | pass | pass | pass | pass | pass | pass | pass |
-| sign-off, `--record` / `--release` | SIGNOFF PASS | PASS (28) / PASS (30) | PASS (30) / PASS (31) | PASS (29) / PASS (30) | PASS (30) / PASS (31) | PASS (28) / PASS (30) | PASS (30) / PASS (31) |
+| antenna, strict deck on the GDS (`make check-antenna-gds`) | no ratio over 200 (220 may stand) | 0 items | not ended | 0 items | not laid out | 0 items | 0 items |
+| diodes at macro and input pins (`make check-diodes`) | every pin | 3,388 of 3,388 | see own checks | 3,388 of 3,388 | not laid out | 2,298 of 2,298 | 2,298 of 2,298 |
+| setup, `clk` slow / typ / fast (`func`) | WNS >= 0 (7.440 / 6.667 ns); base keeps 0.27 ns for the flight | +0.611 / +1.795 / +2.410 ns | not ended (ECO: +0.593 slow) | not ended (flow: +0.186 slow) | not laid out | +0.635 / +1.773 / +2.384 ns | not ended (ECO: +0.543 slow) |
+| hold, slow / typ / fast (`func`) | WNS >= 0 at 0.04 ns (base), 0.06 ns (flight) | +0.147 / +0.089 / +0.037 ns | not ended (ECO: +0.035 fast) | not ended | not laid out | +0.045 / +0.028 / +0.011 ns | **-0.005 ns fast (FAIL)**; ECO: +0.035 fast |
+| workload power (sign-off) | <= 60.0 mW (134.4), <= 67.0 mW (150), <= 47.0 mW (derivative) | 58.28 mW | not ended | not ended | not laid out | 42.73 mW | not ended |
+| bursts per second | >= 58,000, >= 64,800, >= 39,000 | 60,264 | not ended | not ended | not laid out | 40,210 | not ended |
+| last sample to `msg_tlast`, turnaround | <= 6,600, <= 6,900 cycles | 6,439, 6,696 | not ended | not ended | not laid out | 6,439, 6,696 | not ended |
+| flight change (ECO's count) | <= 4% added or resized, <= 2% moved | n/a | 79 added, 4 resized, 3 moved | n/a | not laid out | n/a | 35 added, 1 resized, 0 moved |
+| die | 1.5:1; <= 3,144,000 / 3,046,000 / 2,110,000 um2 | 2,137.44 x 1,425.06 um | same | same outline | same | 1,757.76 x 1,171.80 um | same |
+| starting utilization (`make check-floorplan`) | 52% (+-1) | 51.92% | same | 51.92% | same | 52.15% | same |
+| cells (sign-off) | about 30,000 (estimate) | 43,609 synthesized, 51,418 placed | not ended | not ended | not laid out | 29,648 synthesized, 34,826 placed | not ended |
+| insertion, register skew, macro lead, slow (`make clock-report`) | <= 3.0 ns, <= 0.6 ns; lead 0.4 to 0.6 ns (plan) | pass | pass | **lead 0.406 to 0.620 ns (FAIL)** | not laid out | pass | pass |
+| hold buffers (`make hold-share`) | < 10% of cell area | 0.76% (350) | see own checks | 0.84% (384) | not laid out | see own checks | 0.80% (250) |
+| static IR drop | <= 3% per rail | 0.095% | not ended | not ended | not laid out | 0.078% | not ended |
+| mutants (sign-off `--record`) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | not ended | not ended | not laid out | 30 of 30, 19 of 20 | not ended |
+| own checks (floorplan or frozen parts, clock, hold share, scan shift, four-state reset, unloaded cells, presetn, diodes) | pass | pass | see below | clock-report **fails** (lead) | not laid out | pass | pass |
+| sign-off, `--record` / `--release` | SIGNOFF PASS | PASS (29) / not ended | not ended | not ended | not laid out | PASS (29) / PASS (30) | **FAIL** (slack) / not run |
 
-Runs: sign-off runs of `rel9` at 0517029 (runs/runs.rst, runs/release-1.3.rst section Release run
-on the presetn mend, runs/signoff.csv); own checks at 4620685 on the same databases. The `--record`
-runs of the 134.4 MHz and derivative bases ran before the locked files were linked beside the
-clone, so their `lock` check reads N/A; every other run, and each `--release` run, compared them.
+Runs: `rel10`, sign-off runs rel10-CONFIG (runs/runs.rst, runs/antenna.rst); own checks on the same
+databases at commit 0a06bd7.
 
-![routed layout, derivative base of rel9](runs/routed-2e.png)
+![routed layout, derivative base of rel10](runs/routed-2e.png)
 
-The 134.4 MHz and 150 MHz bases of `rel9`: runs/routed.png, runs/routed-150.png.
+The 134.4 MHz and 150 MHz bases of `rel10`: runs/routed.png, runs/routed-150.png.
 
 ## Release 1.3: what changed and why
 
+- **Antenna diodes at the SRAM macros and at the input pins** (commits 5de583f to 7398378; AISD
+  decoder specification, section Antenna diodes; runs/antenna.rst). The GDS of `rel9` broke the
+  kit's antenna rule on one SRAM address net in each revision (ratios 235 to 250 against 200,
+  measured with the macros' layouts), which the flow's check had passed, since the macros'
+  abstracts give only their pin layer. A diode now stands beside every macro input, every cell
+  input that a macro output drives, every input pin that drives a cell and every cell input that
+  an input pin drives: 3,388 placed before global routing in each grade and 2,298 in the
+  derivative, and more for the pins that later repairs create. `make check-diodes` checks the
+  databases, and `make check-antenna-gds` runs a strict copy of the kit's antenna deck on the
+  GDS with the macros' layouts. The route repair rounds' setup repair no longer removes buffers
+  (commit 7398378). All six revisions were laid out again (`rel10`).
 - **The APB interface takes `presetn` at a `pclk` edge** (commit fe6eae0). `presetn` falling just
   before the `pclk` edge that starts a `clk`-domain access could change, inside that edge's setup
   window, what the request and the access word load, and so write into CTRL a value that nobody
@@ -208,6 +230,23 @@ judges is open in release 1.3. These are not judged by `signoff`, or are judged 
 - The locked size of 60,000 cells does not match the 30,000 estimate of the plan, and the bench's
   backtoback run depends on workload burst 4 failing.
 
+- The antenna check of the GDS with the macros' layouts (`make check-antenna-gds`) is the
+  project's own: `signoff`'s antenna check reads the flow's database, where the macros' abstracts
+  hide their wiring, and the kit's deck counts a driver or diode on every layer once any metal
+  joins it. The strict deck's rule that a ratio up to 220 may stand is the customer's note on that
+  deck; no `rel10` GDS needed it.
+- The block's abstract carries no antenna data, so the chip's own antenna check cannot see the
+  block's gates behind its input pins or its drivers behind its outputs; the integration notes ask
+  for a diode beside each chip gate that an output drives.
+- The flight ECO's hold margin (0.035 ns) covers the port paths' gap to sign-off, whose cause stays:
+  the port budgets refer to the register at the mean clock arrival, which a session with three
+  corners loaded picks otherwise than sign-off with one.
+- The route stages of `rel10`'s 134.4 MHz base and derivative ran at commit 3906acf; their stamps
+  were written again for 7398378, whose one change made no move in them, and the 134.4 MHz base's
+  repair rounds session was run again by hand on its third round's database after an edit of the
+  running script stopped it (runs/antenna.rst). A fresh `make signoff` at the final commit was not
+  run.
+
 ## RTL freeze
 
 The RTL is frozen at commit 9623e1e. A later RTL change needs a reason from a report, a review
@@ -240,7 +279,7 @@ It regenerates the test cases and compares them with the committed ones, runs
 through synthesis, floorplan, power grid, placement and scan stitching, checks the placed design
 against the floorplan and scan targets, runs `signoff run --early` on the placed database, and
 runs `make check-presetn` on the synthesized netlist, and once more on a broken copy, where it
-must fail.
+must fail, and runs the GDS antenna check on a macro with a plate on an input, where it must fail.
 
 `make signoff` builds both grades and the derivative side by side from a clean checkout, each
 base and its flight ECO on 5 threads (CPUs 0-4, 5-9 and 10-14), runs every sign-off check on the
@@ -269,22 +308,24 @@ topology against the base.
 | `make xreset` | four-state simulation from reset; no control output may be unknown; `XRESET_BREAK=1` removes a reset in a copy |
 | `make check-unloaded` | cells whose outputs reach no pin or port in the final database (`UNLOADED_SOURCES` for others) |
 | `make check-presetn` | no path from `presetn`, through logic or a flip-flop's clear, ends at a data, enable or clock-gate input of a flip-flop that the same assertion does not clear, other than `interface_run` (a scan flip-flop's scan input counts as none, since `scan_en` is held at 0) (`6_final.v`; `PRESETN_NETLIST` for others); `PRESETN_BREAK=1` reconnects the interface to the raw reset status in memory, and `make check-presetn-break` passes only if the check then fails |
-| `make own-checks` | the seven checks above |
+| `make check-diodes` | an antenna diode beside every SRAM macro input, every input pin that drives a cell and every cell input that either drives, in `6_final.odb` (`DIODE_ODB` for others); `make check-diodes-break` passes only if the check fails once a diode is removed in memory |
+| `make own-checks` | the eight checks above and check-diodes-break |
+| `make check-antenna-gds` | antenna ratios of `6_final.gds` with the SRAM macros' layouts, by a strict copy of the kit's antenna deck that scripts/antenna_gds.py writes at run time (a driver or diode counts only from the metal that joins it); over half an hour a revision; a metal ratio up to 220 against the limit of 200 may stand, any other item fails; `make check-antenna-gds-break` (in `make ci`) runs it on a macro with a 200 um Metal2 plate on an input, which must fail; `make antenna-gds-all` runs it on all six revisions |
 | `make flight` | the flight revision: the timing ECO of eco/ on the base's routed database, into build/aisd_flight/ |
 | `make check-frozen` | grid, macro places and clock tree topology of the flight against the base; `FROZEN_BREAK=1` moves a macro in a copy |
 | `make check-clock-wires` | every clock net of the flight on the base's wires |
 | `make core-slew` | worst core-net transition of a revision at every mode and corner, on a sign-off run's extraction (`CORE_SLEW_CONFIG`, `CORE_SLEW_ODB`, `CORE_SLEW_SIGNOFF`) |
-| `make own-checks-flight` | check-frozen, clock-report, hold-share, scan-shift, check-unloaded and check-presetn on the flight revision (the four-state run reads the RTL, which both share) |
+| `make own-checks-flight` | check-frozen, clock-report, hold-share, scan-shift, check-unloaded, check-presetn and check-diodes on the flight revision (the four-state run reads the RTL, which both share) |
 | `make views`, `make check-views` | hand-off views of each revision under build/views/ and their checks (doc/integration.rst, section Views) |
 | `make check-abstract` | the 150 MHz grade's LEF abstract against the 134.4 MHz grade's; `ABSTRACT_BREAK=PIN` moves a pin in the candidate |
 | `make timing-classes` | setup slack by class on a sign-off run's extraction, with any grade's constraints (`CLASS_SDC`, `CLASS_SIGNOFF`) |
 | `make hold-gap` | the flow's slack against sign-off's, endpoint by endpoint (`GAP_SIDE`, `GAP_CORNER`, `GAP_BUILD`) |
-| `make signoff` | both grades and the derivative in both revisions built, every sign-off check on the six configurations, then the own checks and views |
+| `make signoff` | both grades and the derivative in both revisions built, every sign-off check on the six configurations, then the own checks, the views and the GDS antenna check of all six |
 | `make picture PICTURE_STAGE=6_final` | layout picture of a stage |
 
-Each own check was seen to fail on a bad input (runs/route-2.rst; check-presetn: runs/presetn.rst). `python3 model/stats.py`
+Each own check was seen to fail on a bad input (runs/route-2.rst; check-presetn: runs/presetn.rst; check-diodes and check-antenna-gds: runs/antenna.rst). `python3 model/stats.py`
 gives the decoder's iteration statistics over random bursts.
 
 Tools needed: `signoff` (the project's sign-off), Yosys with read_slang, OpenROAD and OpenSTA,
-Verilator, Icarus Verilog 13, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
+Verilator, Icarus Verilog 13, KLayout and its Python module (`$PYTHON_EXE`, or `python3`), Python 3 with NumPy, and the IHP SG13G2 kit in
 `$PDK_ROOT`. Keep build/ as a link to a folder outside the checkout.
