@@ -41,7 +41,8 @@ routing at the commits that runs/antenna.rst lists, and the three flights at com
   the plan's 0.4 to 0.6 ns, so its `make clock-report` fails. Its sign-off run had not ended.
 - The other sign-off runs (the 134.4 MHz and 150 MHz flights, the 150 MHz base, `--release` on the
   134.4 MHz base) had not ended, and the views, `make check-views` and `make check-abstract` were
-  not run on `rel10`.
+  not run on `rel10`. doc/revisions.rst, doc/revision_tables.rst and the integration notes'
+  figures are still those of earlier runs (`rel9` and release 1.1), which they name.
 
 The table gives `rel10`'s figures where its runs ended; the others are marked. Figures of `rel9`,
 the layout before the diodes, are in runs/release-1.3.rst.
@@ -49,7 +50,7 @@ the layout before the diodes, are in runs/release-1.3.rst.
 | target | limit | 134.4 MHz base | 134.4 MHz flight | 150 MHz base | 150 MHz flight | derivative base | derivative flight |
 |---|---|---|---|---|---|---|---|
 | antenna, strict deck on the GDS (`make check-antenna-gds`) | no ratio over 200 (220 may stand) | 0 items | not ended | 0 items | not laid out | 0 items | 0 items |
-| diodes at macro and input pins (`make check-diodes`) | every pin | 3,388 of 3,388 | see own checks | 3,388 of 3,388 | not laid out | 2,298 of 2,298 | 2,298 of 2,298 |
+| diodes at macro and input pins (`make check-diodes`) | every pin | 3,388 of 3,388 | 3,388 of 3,388 | 3,388 of 3,388 | not laid out | 2,298 of 2,298 | 2,298 of 2,298 |
 | setup, `clk` slow / typ / fast (`func`) | WNS >= 0 (7.440 / 6.667 ns); base keeps 0.27 ns for the flight | +0.611 / +1.795 / +2.410 ns | not ended (ECO: +0.593 slow) | not ended (flow: +0.186 slow) | not laid out | +0.635 / +1.773 / +2.384 ns | not ended (ECO: +0.543 slow) |
 | hold, slow / typ / fast (`func`) | WNS >= 0 at 0.04 ns (base), 0.06 ns (flight) | +0.147 / +0.089 / +0.037 ns | not ended (ECO: +0.035 fast) | not ended | not laid out | +0.045 / +0.028 / +0.011 ns | **-0.005 ns fast (FAIL)**; ECO: +0.035 fast |
 | workload power (sign-off) | <= 60.0 mW (134.4), <= 67.0 mW (150), <= 47.0 mW (derivative) | 58.28 mW | not ended | not ended | not laid out | 42.73 mW | not ended |
@@ -60,10 +61,10 @@ the layout before the diodes, are in runs/release-1.3.rst.
 | starting utilization (`make check-floorplan`) | 52% (+-1) | 51.92% | same | 51.92% | same | 52.15% | same |
 | cells (sign-off) | about 30,000 (estimate) | 43,609 synthesized, 51,418 placed | not ended | not ended | not laid out | 29,648 synthesized, 34,826 placed | not ended |
 | insertion, register skew, macro lead, slow (`make clock-report`) | <= 3.0 ns, <= 0.6 ns; lead 0.4 to 0.6 ns (plan) | pass | pass | **lead 0.406 to 0.620 ns (FAIL)** | not laid out | pass | pass |
-| hold buffers (`make hold-share`) | < 10% of cell area | 0.76% (350) | see own checks | 0.84% (384) | not laid out | see own checks | 0.80% (250) |
+| hold buffers (`make hold-share`) | < 10% of cell area | 0.76% (350) | 0.82% (376) | 0.84% (384) | not laid out | 0.72% (227) | 0.80% (250) |
 | static IR drop | <= 3% per rail | 0.095% | not ended | not ended | not laid out | 0.078% | not ended |
 | mutants (sign-off `--record`) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | not ended | not ended | not laid out | 30 of 30, 19 of 20 | not ended |
-| own checks (floorplan or frozen parts, clock, hold share, scan shift, four-state reset, unloaded cells, presetn, diodes) | pass | pass | see below | clock-report **fails** (lead) | not laid out | pass | pass |
+| own checks (floorplan or frozen parts, clock, hold share, scan shift, four-state reset, unloaded cells, presetn, diodes) | pass | pass | pass | clock-report **fails** (lead) | not laid out | pass | pass |
 | sign-off, `--record` / `--release` | SIGNOFF PASS | PASS (29) / not ended | not ended | not ended | not laid out | PASS (29) / PASS (30) | **FAIL** (slack) / not run |
 
 Runs: `rel10`, sign-off runs rel10-CONFIG (runs/runs.rst, runs/antenna.rst); own checks on the same
@@ -179,8 +180,13 @@ Power at 150 MHz is 64.84 mW against the 67.0 mW goal, 11.5% over the 134.4 MHz 
 
 ## Open items and weak points
 
-The list of open items is tb/pending, which holds only the locked row `*`: nothing that `signoff`
-judges is open in release 1.3. These are not judged by `signoff`, or are judged only in part:
+The lists of open items are tb/pending, which holds only the locked row `*`, and signoff/pending,
+which holds the derivative flight's `slack`. In `rel10` the
+derivative's flight fails `signoff`'s `slack` check (hold, fast corner, -0.005 ns on 13 sample
+input paths; see above and runs/antenna.rst), and the 150 MHz base misses the plan's macro clock
+lead (0.620 ns against 0.6 ns) and keeps +0.186 ns of setup on the flow's extraction, under the
+0.27 ns that a base keeps for its flight. Neither is fixed. These are not judged by `signoff`, or
+are judged only in part:
 
 - The synthesized netlists keep 18 read-data flip-flops of each sample macro whose bits the engine
   never reads (3:0, 13:10 and 31:22 of the sample word): 54 in the grades, 36 in the derivative.
