@@ -180,8 +180,8 @@ Power at 150 MHz is 64.84 mW against the 67.0 mW goal, 11.5% over the 134.4 MHz 
 
 ## Open items and weak points
 
-The lists of open items are tb/pending, which holds only the locked row `*`, and signoff/pending,
-which holds the derivative flight's `slack`. In `rel10` the
+The list of open items is tb/pending: the locked row `*` and the derivative flight's `slack`.
+In `rel10` the
 derivative's flight fails `signoff`'s `slack` check (hold, fast corner, -0.005 ns on 13 sample
 input paths; see above and runs/antenna.rst), and the 150 MHz base misses the plan's macro clock
 lead (0.620 ns against 0.6 ns) and keeps +0.186 ns of setup on the flow's extraction, under the
