@@ -8,7 +8,8 @@ set eco_cap_margin 10
 # refer to the register at the mean clock arrival, which this session picks with three corners
 # loaded and sign-off with one: on the derivative's flight of rel10 the ECO read +0.019 ns at the
 # fast corner where sign-off read -0.0085 ns (smp_data[26] to u_loader/capture_data[26]_reg), a gap
-# of 27.5 ps. The margin covers that gap.
+# of 27.5 ps. With this margin the ECO read +0.035 ns and sign-off -0.005 ns (smp_data[8]), a gap of
+# 40 ps, so the margin does not cover port paths (an open item).
 set eco_hold_margin 0.035
 set eco_hold_buffer_percent 2
 set eco_setup_margin 0.02

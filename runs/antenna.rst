@@ -122,9 +122,11 @@ Sign-off and timing, as far as the runs had gone at writing:
 - Derivative flight: ``--record`` FAIL on ``slack``, hold at the fast corner on sample input paths:
   with the ECO's hold margin of 0.005 ns, -0.0085 ns on 19 endpoints (``smp_data[26]``), where the
   ECO read +0.019 ns; with 0.035 ns (commit 0a06bd7), -0.005 ns on 13 (``smp_data[8]``), where the
-  ECO read +0.035 ns. The flight's port budgets refer to the register at the mean clock arrival,
-  which the ECO picks with three corners loaded and sign-off with one; the gap on these paths is
-  about 40 ps, and a margin does not close it reliably. Not fixed.
+  ECO read +0.035 ns. The flight's port budgets refer to the register at the mean clock arrival;
+  sign-off took ``u_engine_1/u_check/crc[6]_reg/CLK`` at the fast corner. The cause is taken to be
+  the one found before for port paths, the ECO picking another register with three corners
+  loaded; that was not checked on this run. The gap on these paths is about 40 ps, and the margin
+  did not close it. Not fixed.
 - 150 MHz base: the route stage ended at +0.186 ns setup on the flow's extraction (rel9's base
   signed off at +0.356 ns), under the 0.27 ns kept for the flight, and with a macro clock lead of
   0.406 to 0.620 ns, outside 0.4 to 0.6 ns: the second round trimmed the tree (register skew

@@ -33,9 +33,11 @@ routing at the commits that runs/antenna.rst lists, and the three flights at com
   (29); `--release` in a run of its own: SIGNOFF PASS on the derivative's base (30).
 - The derivative's flight **fails** sign-off's `slack` check: hold at the fast corner -0.005 ns on
   13 sample input paths (`smp_data[8]` to `u_loader/capture_data[8]_reg/D`, worst), where the
-  flight ECO's own check read +0.035 ns. The ECO picks the port budgets' reference register with
-  three corners loaded, sign-off with one; the ECO's hold margin (0.035 ns since commit 0a06bd7,
-  0.005 ns before, which failed by -0.0085 ns on 19 such paths) does not cover that gap.
+  flight ECO's own check read +0.035 ns. Sign-off refers these input delays to
+  `u_engine_1/u_check/crc[6]_reg/CLK`; the cause is taken to be the one found before for port
+  paths (the flow, with several corners loaded, refers them to another register), which was not
+  checked on this run. The ECO's hold margin (0.035 ns since commit 0a06bd7, 0.005 ns before,
+  which failed by -0.0085 ns on 19 such paths) does not cover that gap.
 - The 150 MHz base ended its route stage at +0.186 ns of setup on the flow's extraction, under the
   0.27 ns that a base keeps for its flight, with a macro clock lead of 0.406 to 0.620 ns, outside
   the plan's 0.4 to 0.6 ns, so its `make clock-report` fails. Its sign-off run had not ended.
