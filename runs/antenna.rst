@@ -86,6 +86,9 @@ its one round measured the same figures as the third round (no slew or load viol
 +0.150 / +0.043 ns, register skew 0.449 ns, macro lead 0.451 to 0.554 ns), repaired nothing and
 saved ``6_4_route``. A running OpenROAD script must not be edited.
 
+Commit a3d360c changes only a comment in the flight ECO's settings; the flights' stage stamps
+were written again for it in the same way.
+
 Results of ``rel10``
 --------------------
 

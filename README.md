@@ -34,9 +34,10 @@ routing at the commits that runs/antenna.rst lists, and the three flights at com
 - The derivative's flight **fails** sign-off's `slack` check: hold at the fast corner -0.005 ns on
   13 sample input paths (`smp_data[8]` to `u_loader/capture_data[8]_reg/D`, worst), where the
   flight ECO's own check read +0.035 ns. Sign-off refers these input delays to
-  `u_engine_1/u_check/crc[6]_reg/CLK`; the cause is taken to be the one found before for port
-  paths (the flow, with several corners loaded, refers them to another register), which was not
-  checked on this run. The ECO's hold margin (0.035 ns since commit 0a06bd7, 0.005 ns before,
+  `u_engine_1/u_check/crc[6]_reg/CLK`. The procedure that picks the reference (`at_mean_arrival`
+  in signoff's SDC helpers, read) takes the register nearest the mean arrival at every loaded
+  corner at once, so the ECO's session, with three corners, may pick another register than
+  sign-off's runs of one corner each; which register the ECO took was not checked. The ECO's hold margin (0.035 ns since commit 0a06bd7, 0.005 ns before,
   which failed by -0.0085 ns on 19 such paths) does not cover that gap.
 - The 150 MHz base ended its route stage at +0.186 ns of setup on the flow's extraction, under the
   0.27 ns that a base keeps for its flight, with a macro clock lead of 0.406 to 0.620 ns, outside
