@@ -100,7 +100,7 @@ Revision          Result                                 Note
 ================  =====================================  ==========================================
 134.4 MHz base    PASS, 0 items                          rel9's fault: A_ADDR[7] of engine 1's
                                                          extrinsic macro, 245 on Metal3
-134.4 MHz flight  see runs.rst (not ended at writing)
+134.4 MHz flight  PASS, 0 items                
 150 MHz base      PASS, 0 items                          rel9's fault: A_ADDR[5] of engine 2's
                                                          frame macro, 250 on Metal3
 150 MHz flight    not laid out at writing

@@ -27,8 +27,8 @@ routing at the commits that runs/antenna.rst lists, and the three flights at com
 **Release 1.3 is not signed off in `rel10`.** What was measured by the time the work landed:
 
 - The strict antenna check of the GDS (`make check-antenna-gds`) found no item on the 134.4 MHz
-  base, the 150 MHz base and the derivative's base and flight: the fault is gone from those four.
-  The 134.4 MHz flight's run had not ended, and the 150 MHz flight's layout was not finished.
+  base and flight, the 150 MHz base and the derivative's base and flight: the fault is gone from
+  those five. The 150 MHz flight's layout was not finished.
 - `signoff run --record`: SIGNOFF PASS on the 134.4 MHz base (29 checks) and the derivative's base
   (29); `--release` in a run of its own: SIGNOFF PASS on the derivative's base (30).
 - The derivative's flight **fails** sign-off's `slack` check: hold at the fast corner -0.005 ns on
@@ -52,23 +52,23 @@ the layout before the diodes, are in runs/release-1.3.rst.
 
 | target | limit | 134.4 MHz base | 134.4 MHz flight | 150 MHz base | 150 MHz flight | derivative base | derivative flight |
 |---|---|---|---|---|---|---|---|
-| antenna, strict deck on the GDS (`make check-antenna-gds`) | no ratio over 200 (220 may stand) | 0 items | not ended | 0 items | not laid out | 0 items | 0 items |
+| antenna, strict deck on the GDS (`make check-antenna-gds`) | no ratio over 200 (220 may stand) | 0 items | 0 items | 0 items | not laid out | 0 items | 0 items |
 | diodes at macro and input pins (`make check-diodes`) | every pin | 3,388 of 3,388 | 3,388 of 3,388 | 3,388 of 3,388 | not laid out | 2,298 of 2,298 | 2,298 of 2,298 |
-| setup, `clk` slow / typ / fast (`func`) | WNS >= 0 (7.440 / 6.667 ns); base keeps 0.27 ns for the flight | +0.611 / +1.795 / +2.410 ns | not ended (ECO: +0.593 slow) | not ended (flow: +0.186 slow) | not laid out | +0.635 / +1.773 / +2.384 ns | not ended (ECO: +0.543 slow) |
-| hold, slow / typ / fast (`func`) | WNS >= 0 at 0.04 ns (base), 0.06 ns (flight) | +0.147 / +0.089 / +0.037 ns | not ended (ECO: +0.035 fast) | not ended | not laid out | +0.045 / +0.028 / +0.011 ns | **-0.005 ns fast (FAIL)**; ECO: +0.035 fast |
-| workload power (sign-off) | <= 60.0 mW (134.4), <= 67.0 mW (150), <= 47.0 mW (derivative) | 58.28 mW | not ended | not ended | not laid out | 42.73 mW | not ended |
-| bursts per second | >= 58,000, >= 64,800, >= 39,000 | 60,264 | not ended | not ended | not laid out | 40,210 | not ended |
-| last sample to `msg_tlast`, turnaround | <= 6,600, <= 6,900 cycles | 6,439, 6,696 | not ended | not ended | not laid out | 6,439, 6,696 | not ended |
-| flight change (ECO's count) | <= 4% added or resized, <= 2% moved | n/a | 79 added, 4 resized, 3 moved | n/a | not laid out | n/a | 35 added, 1 resized, 0 moved |
+| setup, `clk` slow / typ / fast (`func`) | WNS >= 0 (7.440 / 6.667 ns); base keeps 0.27 ns for the flight | +0.611 / +1.795 / +2.410 ns | not ended (ECO: +0.593 slow) | not ended (flow: +0.186 slow) | not laid out | +0.635 / +1.773 / +2.384 ns | +0.634 / +1.772 / +2.384 ns |
+| hold, slow / typ / fast (`func`) | WNS >= 0 at 0.04 ns (base), 0.06 ns (flight) | +0.147 / +0.089 / +0.037 ns | not ended (ECO: +0.035 fast) | not ended | not laid out | +0.045 / +0.028 / +0.011 ns | +0.040 / +0.016 / **-0.005 ns (FAIL)**; ECO: +0.035 fast |
+| workload power (sign-off) | <= 60.0 mW (134.4), <= 67.0 mW (150), <= 47.0 mW (derivative) | 58.28 mW | not ended | not ended | not laid out | 42.73 mW | 42.74 mW |
+| bursts per second | >= 58,000, >= 64,800, >= 39,000 | 60,264 | not ended | not ended | not laid out | 40,210 | 40,210 |
+| last sample to `msg_tlast`, turnaround | <= 6,600, <= 6,900 cycles | 6,439, 6,696 | not ended | not ended | not laid out | 6,439, 6,696 | 6,439, 6,696 |
+| flight change | <= 4% added or resized, <= 2% moved | n/a | ECO's count: 79 added, 4 resized, 3 moved | n/a | not laid out | n/a | 30 added, 1 resized, 0 moved (sign-off) |
 | die | 1.5:1; <= 3,144,000 / 3,046,000 / 2,110,000 um2 | 2,137.44 x 1,425.06 um | same | same outline | same | 1,757.76 x 1,171.80 um | same |
 | starting utilization (`make check-floorplan`) | 52% (+-1) | 51.92% | same | 51.92% | same | 52.15% | same |
-| cells (sign-off) | about 30,000 (estimate) | 43,609 synthesized, 51,418 placed | not ended | not ended | not laid out | 29,648 synthesized, 34,826 placed | not ended |
+| cells (sign-off) | about 30,000 (estimate) | 43,609 synthesized, 51,418 placed | not ended | not ended | not laid out | 29,648 synthesized, 34,826 placed | 34,861 placed |
 | insertion, register skew, macro lead, slow (`make clock-report`) | <= 3.0 ns, <= 0.6 ns; lead 0.4 to 0.6 ns (plan) | pass | pass | **lead 0.406 to 0.620 ns (FAIL)** | not laid out | pass | pass |
 | hold buffers (`make hold-share`) | < 10% of cell area | 0.76% (350) | 0.82% (376) | 0.84% (384) | not laid out | 0.72% (227) | 0.80% (250) |
-| static IR drop | <= 3% per rail | 0.095% | not ended | not ended | not laid out | 0.078% | not ended |
-| mutants (sign-off `--record`) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | not ended | not ended | not laid out | 30 of 30, 19 of 20 | not ended |
+| static IR drop | <= 3% per rail | 0.095% | not ended | not ended | not laid out | 0.078% | 0.078% |
+| mutants (sign-off `--record`) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | not ended | not ended | not laid out | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | own checks (floorplan or frozen parts, clock, hold share, scan shift, four-state reset, unloaded cells, presetn, diodes) | pass | pass | pass | clock-report **fails** (lead) | not laid out | pass | pass |
-| sign-off, `--record` / `--release` | SIGNOFF PASS | PASS (29) / not ended | not ended | not ended | not laid out | PASS (29) / PASS (30) | **FAIL** (slack) / not run |
+| sign-off, `--record` / `--release` | SIGNOFF PASS | PASS (29) / not ended | not ended | not ended | not laid out | PASS (29) / PASS (30) | **FAIL** (slack; 29 passed) / not run |
 
 Runs: `rel10`, sign-off runs rel10-CONFIG (runs/runs.rst, runs/antenna.rst); own checks on the same
 databases at commit 0a06bd7.
