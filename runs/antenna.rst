@@ -117,8 +117,12 @@ global routing and 9 to 50 a repair round.
 
 Sign-off and timing, as far as the runs had gone at writing:
 
-- 134.4 MHz base: ``--record`` SIGNOFF PASS (29): setup +0.611 ns slow, hold +0.037 ns fast,
-  58.28 mW, 51,418 placed cells (rel9: +0.486 ns, +0.005 ns, 58.20 mW, 47,814).
+- 134.4 MHz base: ``--record`` SIGNOFF PASS (29), ``--release`` SIGNOFF PASS (30): setup
+  +0.611 ns slow, hold +0.037 ns fast, 58.28 mW, 51,418 placed cells (rel9: +0.486 ns,
+  +0.005 ns, 58.20 mW, 47,814).
+- 134.4 MHz flight (ECO: 79 added, 4 resized, 3 moved; +0.593 ns setup, +0.035 ns hold fast):
+  ``--record`` not ended at writing, its ``slack`` check passed (42 of 42).
+- 150 MHz base: ``--record`` not ended at writing, its ``slack`` check passed (42 of 42).
 - Derivative base: ``--record`` SIGNOFF PASS (29), ``--release`` SIGNOFF PASS (30): setup
   +0.635 ns, hold +0.011 ns fast, 42.73 mW, 34,826 placed cells (rel9: +0.546, +0.020, 42.69,
   32,464).

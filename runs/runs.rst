@@ -309,17 +309,20 @@ rel10     0a06bd7   the three flights, ECO hold margin 0.035 ns           deriva
                                                                           resized; 134.4 MHz: 79, 4,
                                                                           3 moved
 rel10-*   0a06bd7   signoff run --record, then --release, on the          134.4 MHz base --record PASS
-                    databases above (runs/antenna.rst)                    (29); derivative base
+                    databases above (runs/antenna.rst)                    (29), --release PASS (30);
+                                                                          derivative base
                                                                           --record PASS (29),
                                                                           --release PASS (30);
                                                                           derivative flight --record
                                                                           FAIL (slack, -0.005 ns hold
                                                                           fast on 13 inputs)
-ant-rel10 0a06bd7   make check-antenna-gds on the final GDS               134.4 MHz base, 150 MHz base,
-                                                                          derivative base and flight:
-                                                                          0 items, PASS
-own-rel10 0a06bd7   own checks on rel10's databases                       pass on 134.4 MHz base,
-                                                                          derivative base and flight;
+ant-rel10 0a06bd7   make check-antenna-gds on the final GDS               134.4 MHz base and flight,
+                                                                          150 MHz base, derivative
+                                                                          base and flight: 0 items,
+                                                                          PASS
+own-rel10 0a06bd7   own checks on rel10's databases                       pass on 134.4 MHz base and
+                                                                          flight, derivative base and
+                                                                          flight;
                                                                           150 MHz base: clock-report
                                                                           FAIL (macro lead 0.620 ns)
 ========  ========  ====================================================  ==============================

@@ -30,7 +30,9 @@ routing at the commits that runs/antenna.rst lists, and the three flights at com
   base and flight, the 150 MHz base and the derivative's base and flight: the fault is gone from
   those five. The 150 MHz flight's layout was not finished.
 - `signoff run --record`: SIGNOFF PASS on the 134.4 MHz base (29 checks) and the derivative's base
-  (29); `--release` in a run of its own: SIGNOFF PASS on the derivative's base (30).
+  (29); `--release` in a run of its own: SIGNOFF PASS on the 134.4 MHz base (30) and the
+  derivative's base (30). In the `--record` runs of the 134.4 MHz flight and the 150 MHz base,
+  which had not ended, the `slack` check had passed (42 of 42 items each).
 - The derivative's flight **fails** sign-off's `slack` check: hold at the fast corner -0.005 ns on
   13 sample input paths (`smp_data[8]` to `u_loader/capture_data[8]_reg/D`, worst), where the
   flight ECO's own check read +0.035 ns. Sign-off refers these input delays to
@@ -41,9 +43,9 @@ routing at the commits that runs/antenna.rst lists, and the three flights at com
   which failed by -0.0085 ns on 19 such paths) does not cover that gap.
 - The 150 MHz base ended its route stage at +0.186 ns of setup on the flow's extraction, under the
   0.27 ns that a base keeps for its flight, with a macro clock lead of 0.406 to 0.620 ns, outside
-  the plan's 0.4 to 0.6 ns, so its `make clock-report` fails. Its sign-off run had not ended.
-- The other sign-off runs (the 134.4 MHz and 150 MHz flights, the 150 MHz base, `--release` on the
-  134.4 MHz base) had not ended, and the views, `make check-views` and `make check-abstract` were
+  the plan's 0.4 to 0.6 ns, so its `make clock-report` fails. Its sign-off run had not ended (its `slack` check passed).
+- The other sign-off runs (the 134.4 MHz flight and the 150 MHz base) had not ended, the 150 MHz
+  flight had none, and the views, `make check-views` and `make check-abstract` were
   not run on `rel10`. doc/revisions.rst, doc/revision_tables.rst and the integration notes'
   figures are still those of earlier runs (`rel9` and release 1.1), which they name.
 
@@ -68,7 +70,7 @@ the layout before the diodes, are in runs/release-1.3.rst.
 | static IR drop | <= 3% per rail | 0.095% | not ended | not ended | not laid out | 0.078% | 0.078% |
 | mutants (sign-off `--record`) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | not ended | not ended | not laid out | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | own checks (floorplan or frozen parts, clock, hold share, scan shift, four-state reset, unloaded cells, presetn, diodes) | pass | pass | pass | clock-report **fails** (lead) | not laid out | pass | pass |
-| sign-off, `--record` / `--release` | SIGNOFF PASS | PASS (29) / not ended | not ended | not ended | not laid out | PASS (29) / PASS (30) | **FAIL** (slack; 29 passed) / not run |
+| sign-off, `--record` / `--release` | SIGNOFF PASS | PASS (29) / PASS (30) | not ended (`slack` passed) / not run | not ended (`slack` passed) / not run | not laid out | PASS (29) / PASS (30) | **FAIL** (slack; 29 passed) / not run |
 
 Runs: `rel10`, sign-off runs rel10-CONFIG (runs/runs.rst, runs/antenna.rst); own checks on the same
 databases at commit 0a06bd7.
