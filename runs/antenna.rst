@@ -9,16 +9,16 @@ antenna rule on one net each. The figures below are those of the report, measure
 with the SRAM macros' layouts by a strict copy of the kit's antenna deck, in which a driver or a
 diode counts only from the metal that joins it; that deck was not run here on ``rel9``.
 
-==========================  ===============================================================  ======  =====
-Revisions                   Pin (net)                                                        Layer   Ratio
-==========================  ===============================================================  ======  =====
-134.4 MHz base and flight   ``u_engine_1/u_sram_ext/u_macro/A_ADDR[7]``                      Metal3  245
+==========================  ==================================================================  ======  =====
+Revisions                   Pin (net)                                                           Layer   Ratio
+==========================  ==================================================================  ======  =====
+134.4 MHz base and flight   ``u_engine_1/u_sram_ext/u_macro/A_ADDR[7]``                         Metal3  245
                             (``u_engine_1/u_sram_ext/net14967``)
-150 MHz base and flight     ``g_engine_2.u_engine_2/u_sram_frame/u_macro/A_ADDR[5]``          Metal3  250
+150 MHz base and flight     ``g_engine_2.u_engine_2/u_sram_frame/u_macro/A_ADDR[5]``            Metal3  250
                             (``g_engine_2.u_engine_2/u_sram_frame/net11879``)
-derivative base and flight  ``u_engine_0/u_sram_demod_a/u_macro/A_ADDR[0]``                  Metal4  235
+derivative base and flight  ``u_engine_0/u_sram_demod_a/u_macro/A_ADDR[0]``                     Metal4  235
                             (``u_engine_0/u_sram_demod_a/net10128``)
-==========================  ===============================================================  ======  =====
+==========================  ==================================================================  ======  =====
 
 The limit is 200. The flow's ``check_antennas`` had passed all six: it reads the macros'
 abstracts, which give each pin only the wire and gate area of its pin layer (Metal2), while the
@@ -95,19 +95,16 @@ Results of ``rel10``
 Strict antenna check of the final GDS (``make check-antenna-gds``, 2 threads, about 20 minutes a
 revision beside the other runs):
 
-================  =====================================  ==========================================
-Revision          Result                                 Note
-================  =====================================  ==========================================
-134.4 MHz base    PASS, 0 items                          rel9's fault: A_ADDR[7] of engine 1's
-                                                         extrinsic macro, 245 on Metal3
-134.4 MHz flight  PASS, 0 items                
-150 MHz base      PASS, 0 items                          rel9's fault: A_ADDR[5] of engine 2's
-                                                         frame macro, 250 on Metal3
-150 MHz flight    not laid out at writing
-derivative base   PASS, 0 items                          rel9's fault: A_ADDR[0] of engine 0's
-                                                         demod A macro, 235 on Metal4
-derivative flight PASS, 0 items (both flights of rel10)
-================  =====================================  ==========================================
+=================  ======================================  ======================================================================
+Revision           Result                                  Note
+=================  ======================================  ======================================================================
+134.4 MHz base     PASS, 0 items                           rel9's fault: A_ADDR[7] of engine 1's extrinsic macro, 245 on Metal3
+134.4 MHz flight   PASS, 0 items
+150 MHz base       PASS, 0 items                           rel9's fault: A_ADDR[5] of engine 2's frame macro, 250 on Metal3
+150 MHz flight     not laid out at writing
+derivative base    PASS, 0 items                           rel9's fault: A_ADDR[0] of engine 0's demod A macro, 235 on Metal4
+derivative flight  PASS, 0 items (both flights of rel10)
+=================  ======================================  ======================================================================
 
 Diodes (``make check-diodes`` on the final databases): 3,388 pins each with a diode in the
 134.4 MHz and 150 MHz bases (2,694 macro inputs, 59 input pins, 635 cell inputs), 2,298 in the

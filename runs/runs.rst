@@ -316,11 +316,11 @@ rel10-*   0a06bd7   signoff run --record, then --release, on the          134.4 
                                                                           derivative flight --record
                                                                           FAIL (slack, -0.005 ns hold
                                                                           fast on 13 inputs)
-ant-rel10 0a06bd7   make check-antenna-gds on the final GDS               134.4 MHz base and flight,
+ant-10    0a06bd7   make check-antenna-gds on the final GDS               134.4 MHz base and flight,
                                                                           150 MHz base, derivative
                                                                           base and flight: 0 items,
                                                                           PASS
-own-rel10 0a06bd7   own checks on rel10's databases                       pass on 134.4 MHz base and
+own-10    0a06bd7   own checks on rel10's databases                       pass on 134.4 MHz base and
                                                                           flight, derivative base and
                                                                           flight;
                                                                           150 MHz base: clock-report
