@@ -9,11 +9,13 @@ remove_fillers
 save_stage 0_start
 set base [read_cells $build/base.cells]
 
+# The port budgets refer to the register nearest the mean clock arrival, which the constraints pick
+# from the parasitics that the session holds, so the extraction is read first, as sign-off does.
 set ::clock_tree_built 1
-read_constraints
 set_parasitics
 set_cell_limits
 read_eco_parasitics
+read_constraints
 count_violations 0_start
 with_test_ports_free { report_check_types -max_slew -max_capacitance -violators > $reports/0_start.electrical.txt }
 

@@ -2,11 +2,12 @@ source eco/common.tcl
 load_stage $::env(ECO_FROM)
 set base [read_cells $build/base.cells]
 set stage $::env(ECO_STAGE)
+# extraction before the constraints, as in 1_slew.tcl
 set ::clock_tree_built 1
-read_constraints
 set_parasitics
 set_cell_limits
 read_eco_parasitics
+read_constraints
 count_violations ${stage}_before
 
 # Once routed, a clean database is left as it is, because every routing pass also disturbs

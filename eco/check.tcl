@@ -13,12 +13,22 @@ if {100.0 * $changed / $total > $eco_change_percent} { lappend failures "$change
 if {100.0 * $moved / $total > $eco_move_percent} { lappend failures "$moved cells moved" }
 
 foreach mode {func shift} {
-    set handle [open $reports/eco_timing.$mode.txt]
-    set text [read $handle]
-    close $handle
-    if {![regexp -line {^\S+: (\d+) nets open} $text -> open] || $open} { lappend failures "nets open in $mode" }
-    foreach {line corner slack} [regexp -all -inline -line {^\S+ (\S+): setup wns (\S+) ns} $text] {
-        if {$slack eq "none" || $slack < 0} { lappend failures "setup $slack ns in $mode at $corner" }
+    foreach corner [dict keys $eco_corners] {
+        set file $reports/eco_timing.$mode.$corner.txt
+        if {![file exists $file]} { lappend failures "no timing of $mode at $corner"; continue }
+        set handle [open $file]
+        set text [read $handle]
+        close $handle
+        if {![regexp -line {^\S+ \S+: (\d+) nets open} $text -> open] || $open} { lappend failures "nets open in $mode at $corner" }
+        if {![regexp -line {^\S+ \S+: setup wns (\S+) ns, hold wns (\S+) ns} $text -> setup hold]} {
+            lappend failures "no slack of $mode at $corner"
+            continue
+        }
+        if {$setup eq "none" || $setup < 0} { lappend failures "setup $setup ns in $mode at $corner" }
+        if {$hold eq "none" || $hold < 0} { lappend failures "hold $hold ns in $mode at $corner" }
+        if {![regexp -line {^\S+ \S+: (\d+) slew or capacitance pins over} $text -> over] || $over} {
+            lappend failures "slew or capacitance over in $mode at $corner"
+        }
     }
 }
 
@@ -28,4 +38,4 @@ close $handle
 if {$violations} { lappend failures "$violations router violations" }
 
 if {[llength $failures]} { flow_error "flight eco: [join $failures {, }]" }
-puts "flight eco: within budget, setup met in both modes, router clean"
+puts "flight eco: within budget, setup and hold met in both modes at every corner, router clean"

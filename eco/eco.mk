@@ -17,6 +17,8 @@ ECO_SHIFT2_HASH := $(call eco_content,eco/2_hold.tcl $(FLIGHT_SHIFT_SDC),$(ECO_H
 ECO_ROUTE2_HASH := $(call eco_content,eco/4_route.tcl flow/diodes.tcl,$(ECO_SHIFT2_HASH))
 ECO_FINAL_HASH := $(call eco_content,flow/finish.tcl,$(ECO_ROUTE2_HASH))
 ECO_CHECK_HASH := $(call eco_content,eco/timing.tcl eco/check.tcl,$(ECO_FINAL_HASH))
+# the flight's corners, each timed in a session of its own
+ECO_CORNERS = slow typ fast
 
 .PHONY: flight
 flight: $(FLIGHT)/reports/eco_check.txt
@@ -80,10 +82,13 @@ $(FLIGHT)/6_final.gds: $(FLIGHT)/stamps/eco_final $(FLIGHT)/6_4_route.odb $(FLIG
 $(FLIGHT)/reports/eco_check.txt: $(FLIGHT)/stamps/eco_check $(FLIGHT)/6_final.gds $(FLIGHT)/reports/clock_wires.final.txt
 	@rm -f $@
 	@echo "flight timing and budget: logs in $(FLIGHT)/logs/eco_*.log"
-	@$(ECO_ENV) SDC_FILE=$(FLIGHT_FUNC_SDC) ECO_MODE=func $(RUN_ECO) eco/timing.tcl > $(FLIGHT)/logs/eco_timing_func.log 2>&1 || { tail -20 $(FLIGHT)/logs/eco_timing_func.log; exit 1; }
-	@$(ECO_ENV) SDC_FILE=$(FLIGHT_SHIFT_SDC) ECO_MODE=shift $(RUN_ECO) eco/timing.tcl > $(FLIGHT)/logs/eco_timing_shift.log 2>&1 || { tail -20 $(FLIGHT)/logs/eco_timing_shift.log; exit 1; }
+	@rm -f $(FLIGHT)/reports/eco_timing.*.txt
+	@for run in func:$(FLIGHT_FUNC_SDC) shift:$(FLIGHT_SHIFT_SDC); do mode=$${run%%:*}; for corner in $(ECO_CORNERS); do \
+	  $(ECO_ENV) SDC_FILE=$${run#*:} ECO_MODE=$$mode ECO_CORNER=$$corner $(RUN_ECO) eco/timing.tcl \
+	    > $(FLIGHT)/logs/eco_timing_$$mode.$$corner.log 2>&1 || { tail -20 $(FLIGHT)/logs/eco_timing_$$mode.$$corner.log; exit 1; }; done; done
 	@$(ECO_ENV) SDC_FILE=$(FLIGHT_FUNC_SDC) $(RUN_ECO) eco/check.tcl > $(FLIGHT)/logs/eco_check.log 2>&1 || { tail -20 $(FLIGHT)/logs/eco_check.log; exit 1; }
-	@cat $(FLIGHT)/reports/eco_timing.func.txt $(FLIGHT)/reports/eco_timing.shift.txt $(FLIGHT)/reports/eco.changes.txt | grep -v '^[a-z]* [^ ]*$$' | tee $@
+	@cat $(foreach mode,func shift,$(foreach corner,$(ECO_CORNERS),$(FLIGHT)/reports/eco_timing.$(mode).$(corner).txt)) $(FLIGHT)/reports/eco.changes.txt \
+	  | grep -v '^[a-z]* [^ ]*$$' | tee $@
 
 # grid, macro places and clock tree topology of the flight against the base; FROZEN_BREAK=1
 # moves a macro in the flight's copy, and the check must then fail
