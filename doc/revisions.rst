@@ -19,8 +19,14 @@ logic. ``equiv`` proves its netlist equal to the base's, and the frozen check of
 The ECO keeps every wire of the clock tree as the base has it: it holds each clock net's wires
 as fixed shapes while it routes and puts the base's wiring back afterwards, and ``make
 check-clock-wires`` compares every clock net's wires with the base's. Hold is repaired to the
-flight's uncertainty plus 0.005 ns, the largest gap found between the flow's extraction and
-sign-off's at the fast corner (runs/hold-gap.rst).
+flight's uncertainty plus 0.035 ns. The largest gap found between the flow's extraction and
+sign-off's at the fast corner was 4.8 ps (runs/hold-gap.rst), and the rest covers the port
+budgets' reference register. The budgets count from the register nearest the mean clock arrival,
+which the constraints pick from the parasitics loaded when they are read and from every corner
+loaded. The ECO's repair sessions read the extraction first and hold all three corners, so they
+may pick another register than sign-off, which times one corner at a time. The ECO's last check
+(``eco/timing.tcl``, ``eco/check.tcl``) therefore times each mode and corner in a session of its
+own, as sign-off does, and fails on any setup, hold, slew or load miss.
 
 Release 1.1 builds both revisions again from the same RTL, with clock gates on the register banks,
 a clock tree sized from its load, cells sized down where setup keeps 0.3 ns, and shared tie

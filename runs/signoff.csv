@@ -72,20 +72,20 @@ aisd_2e_flight,bench_bursts_per_s,40210
 aisd_2e_flight,bench_cycles,47136
 aisd_2e_flight,bench_latency_cycles,6439
 aisd_2e_flight,bench_turnaround_cycles,6696
-aisd_2e_flight,cell_area_um2,513165
-aisd_2e_flight,cells_changed,31
+aisd_2e_flight,cell_area_um2,513492
+aisd_2e_flight,cells_changed,51
 aisd_2e_flight,core_area_um2,1.99671e+06
 aisd_2e_flight,die_area_um2,2.05974e+06
 aisd_2e_flight,excepted_endpoints,312
 aisd_2e_flight,exceptions,14
-aisd_2e_flight,hold_slack_ns,-0.005003
+aisd_2e_flight,hold_slack_ns,0.035164
 aisd_2e_flight,max_delays_ns,7.44
 aisd_2e_flight,period_ns,7.44
-aisd_2e_flight,power_mw,42.7353
-aisd_2e_flight,setup_slack_ns,0.634419
+aisd_2e_flight,power_mw,42.7368
+aisd_2e_flight,setup_slack_ns,0.634424
 aisd_2e_flight,synth_cells,32432
 aisd_2e_flight,timed_endpoints,19166
-aisd_2e_flight,wire_length_um,1.7353e+06
+aisd_2e_flight,wire_length_um,1.7357e+06
 aisd_flight,bench_bursts_per_s,60264
 aisd_flight,bench_cycles,33754
 aisd_flight,bench_latency_cycles,6439
