@@ -90,17 +90,17 @@ aisd_flight,bench_bursts_per_s,60264
 aisd_flight,bench_cycles,33754
 aisd_flight,bench_latency_cycles,6439
 aisd_flight,bench_turnaround_cycles,6696
-aisd_flight,cell_area_um2,729200
-aisd_flight,cells_changed,7
+aisd_flight,cell_area_um2,749975
+aisd_flight,cells_changed,56
 aisd_flight,core_area_um2,2.96923e+06
 aisd_flight,die_area_um2,3.04598e+06
-aisd_flight,excepted_endpoints,304
+aisd_flight,excepted_endpoints,312
 aisd_flight,exceptions,14
-aisd_flight,hold_slack_ns,0.005833
+aisd_flight,hold_slack_ns,0.035287
 aisd_flight,max_delays_ns,7.44
 aisd_flight,period_ns,7.44
-aisd_flight,power_mw,58.2023
-aisd_flight,setup_slack_ns,0.486044
-aisd_flight,synth_cells,47688
-aisd_flight,timed_endpoints,27358
-aisd_flight,wire_length_um,2.56877e+06
+aisd_flight,power_mw,58.2896
+aisd_flight,setup_slack_ns,0.593021
+aisd_flight,synth_cells,47842
+aisd_flight,timed_endpoints,27362
+aisd_flight,wire_length_um,2.58815e+06
