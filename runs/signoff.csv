@@ -20,19 +20,19 @@ aisd_150,bench_bursts_per_s,67251
 aisd_150,bench_cycles,33850
 aisd_150,bench_latency_cycles,6439
 aisd_150,bench_turnaround_cycles,6696
-aisd_150,cell_area_um2,730554
+aisd_150,cell_area_um2,750859
 aisd_150,core_area_um2,2.96923e+06
 aisd_150,die_area_um2,3.04598e+06
-aisd_150,excepted_endpoints,304
+aisd_150,excepted_endpoints,312
 aisd_150,exceptions,14
-aisd_150,hold_slack_ns,0.03198
+aisd_150,hold_slack_ns,0.021914
 aisd_150,max_delays_ns,6.667
 aisd_150,period_ns,6.667
-aisd_150,power_mw,64.7097
-aisd_150,setup_slack_ns,0.355726
+aisd_150,power_mw,64.7798
+aisd_150,setup_slack_ns,0.333625
 aisd_150,synth_cells,43609
-aisd_150,timed_endpoints,27358
-aisd_150,wire_length_um,2.56702e+06
+aisd_150,timed_endpoints,27362
+aisd_150,wire_length_um,2.58565e+06
 aisd_150_flight,bench_bursts_per_s,67251
 aisd_150_flight,bench_cycles,33850
 aisd_150_flight,bench_latency_cycles,6439
