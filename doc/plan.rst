@@ -933,7 +933,9 @@ than half a stage (0.06 ns) over the middle of its range. The next round extract
 and from 0.610 to 0.450 ns with 8 (134.4 MHz). The 0.15 ns left to the limit covers the last
 round's rerouting. Led in the first round only, the macros of the first ``rel3`` base ended at
 0.524 to 0.630 ns (150 MHz), since the trim moves the register mean later; hence the lead in every
-round.
+round. The grades and the derivative run three rounds, and the 150 MHz grade four: in its three
+rounds of ``rel10`` the second round's trim came out later once extracted and moved the mean by
+0.06 ns, so one macro that had led by 0.559 ns, too little for a stage, ended at 0.620 ns.
 
 Signals use Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 vertical stripes over the
 core (the block's supply pins, where the chip's TopMetal2 straps land) and Metal5 horizontal

@@ -136,3 +136,87 @@ Sign-off and timing, as far as the runs had gone at writing:
   0.406 to 0.620 ns, outside 0.4 to 0.6 ns: the second round trimmed the tree (register skew
   0.591 ns) and set the lead again (0.432 to 0.613 ns), and the third, which may change neither,
   measured 0.620 ns. ``make clock-report`` fails on it. Not fixed.
+
+Release run ``rel11``
+---------------------
+
+``rel11`` continues ``rel10`` in the same build folder on a new session: the 150 MHz base from its
+route stage, and the three flights, each from its first ECO step. The 134.4 MHz and derivative
+bases are ``rel10``'s, since no commit since changed their stages' inputs (their stage hashes
+were compared).
+
+Cause of the derivative flight's hold miss. The port budgets refer to the register nearest the
+mean clock arrival (``at_mean_arrival`` in signoff's SDC helper), which the constraints pick when
+they are read, from the parasitics that the session holds at that moment and from every corner
+that it has loaded. The ECO's sessions read the constraints before the extraction, so they picked
+from clock arrivals without wires. On ``rel10``'s derivative flight (``6_final``, the flow's
+extraction, sessions run by hand):
+
+==========================================  ===========================================  ==================
+Session                                     Reference of ``clk``                         Hold, fast corner,
+                                                                                         ``smp_data[8]``
+==========================================  ===========================================  ==================
+constraints first, three corners (the ECO)  ``u_regs/snapshot[0]_reg``                   at least +0.035
+extraction first, three corners             ``u_engine_0/u_seq/msg_plen[0]_reg``         -0.01 ns
+extraction first, fast corner alone         ``u_engine_0/u_demod/branch_one[71]_reg``    -0.0050 ns
+sign-off, fast corner                       ``u_engine_0/u_demod/branch_one[71]_reg``    -0.005 ns
+==========================================  ===========================================  ==================
+
+The ECO's own report gave +0.035 ns as the worst hold of any endpoint. The fast corner alone gave
+sign-off's reference and its figure on the same 13 endpoints (``capture_data[8]``, ``[1]`` and
+``[13]`` worst). Fix (commit fc88e56): the ECO's slew and hold
+steps read the extraction before the constraints, and the ECO's last timing check
+(``eco/timing.tcl``) times each mode and corner in a session of its own, extraction first, as
+sign-off does; ``eco/check.tcl`` now also fails on a hold, slew or load miss. On ``rel10``'s
+derivative flight the new check read hold -0.005 ns on 13 endpoints at the fast corner in both
+modes and failed (``flight eco: hold -0.005 ns in func at fast, hold -0.005 ns in shift at
+fast``).
+
+150 MHz base (commit 2ddd670): four route repair rounds instead of three. The first three
+repeated ``rel10``'s figures; the third round, which now may change the tree, trimmed it again and
+gave one stage each to the three macros that led by more than 0.56 ns (engine 1's sample and
+frame macros, engine 2's sample macro), and the fourth measured:
+
+=====  =============  ============  ====================  ================
+Round  Setup, slow    Register      Macro lead            Hold, fast
+       (flow)         skew
+=====  =============  ============  ====================  ================
+1      -1.412 ns      0.511 ns      0.502 to 0.580 ns     -0.030 ns
+2      +0.375 ns      0.591 ns      0.432 to 0.613 ns     +0.007 ns
+3      +0.186 ns      0.494 ns      0.406 to 0.620 ns     +0.008 ns
+4      +0.334 ns      0.446 ns      0.419 to 0.546 ns     +0.034 ns
+=====  =============  ============  ====================  ================
+
+Both route stages ended with no router violation and no open net, ``6_5_open`` found none.
+
+Flights of ``rel11`` (ECO check, each corner alone; sign-off):
+
+=================  ==============================  ======================  ==========================
+Flight             ECO change (added, resized,     Hold, fast (ECO /       Setup, slow (ECO /
+                   moved)                          sign-off)               sign-off)
+=================  ==============================  ======================  ==========================
+134.4 MHz          79, 4, 3 (as in ``rel10``)      +0.035 / +0.035 ns      +0.593 / +0.593 ns
+150 MHz            67, 0, 0                        +0.035 / +0.035 ns      +0.313 / +0.313 ns
+derivative         55, 1, 0                        +0.035 / +0.035 ns      +0.634 / +0.634 ns
+=================  ==============================  ======================  ==========================
+
+Sign-off (own ``--out`` folders, 4 or 5 threads, the 150 MHz flight's ``--release`` on 8):
+
+- 150 MHz base: ``--record`` SIGNOFF PASS (29), ``--release`` SIGNOFF PASS (30); setup +0.334 ns
+  slow, hold +0.029 ns fast (shift +0.022 ns), 64.78 mW, 51,393 placed cells, IR 0.106%.
+- 134.4 MHz flight: ``--record`` SIGNOFF PASS (30), ``--release`` SIGNOFF PASS (31); 58.29 mW,
+  ``cells_changed`` 56.
+- 150 MHz flight: ``--record`` SIGNOFF PASS (30); 64.79 mW, ``cells_changed`` 42;
+  ``--release``: not ended at writing.
+- Derivative flight: ``--record`` SIGNOFF FAIL with 29 passed, failing only ``slack`` on the open
+  items' row ``aisd_2e_flight:slack`` (``nothing fails under the pending row``); the row was
+  removed (commit 9feeffe) and ``--release`` gave SIGNOFF PASS (31); 42.74 mW, ``cells_changed`` 51.
+
+In the sign-off run of ``rel10``'s second derivative flight the reference register for ``clk`` at
+the fast corner was ``u_engine_0/u_demod/branch_one[71]_reg`` (its effective constraints); the
+register named for ``rel10`` above was not found in that run's folder.
+
+Own checks, ``make check-antenna-gds`` (0 items on the 150 MHz base and the three flights),
+``make views check-views`` on both revisions of each design and ``make check-abstract`` (10 of 10)
+passed. Not run: a ``make signoff`` from an empty build folder at the final commit; the revision
+tables (``scripts/revision_tables.py``, ``make core-slew``) were not generated again.

@@ -329,5 +329,39 @@ own-10    0a06bd7   own checks on rel10's databases                       pass o
 
 Record: runs/antenna.rst.
 
+Release 1.3, rel11
+------------------
+
+========  ========  ====================================================  ==============================
+Run       Commit    What                                                  Result
+========  ========  ====================================================  ==============================
+eco-ref   161229f   rel10's derivative flight timed by hand: constraints  reference register and sample
+                    before and after the extraction, three corners and    input hold as sign-off's only
+                    each corner alone                                     with the extraction first and
+                                                                          one corner (-0.005 ns fast)
+eco-chk   fc88e56   new ECO timing check on rel10's derivative flight     FAIL, hold -0.005 ns at fast
+                                                                          in func and shift
+rel11     2ddd670   150 MHz base from the route stage, four rounds        +0.334 ns setup (flow), lead
+                                                                          0.419 to 0.546 ns, skew
+                                                                          0.446 ns, 0 violations
+rel11     fc88e56   the three flights again                               ECO check passes on all
+                                                                          three: +0.035 ns hold fast;
+                                                                          79/4/3, 67/0/0 and 55/1/0
+                                                                          added/resized/moved
+rel11-*   fc88e56   signoff run --record, then --release (own runs)       150 MHz base PASS (29) / PASS
+          to                                                              (30); 134.4 MHz flight PASS
+          a84a09a                                                         (30) / PASS (31); 150 MHz
+                                                                          flight PASS (30) / not ended at writing;
+                                                                          derivative flight FAIL (29,
+                                                                          stale pending row) / PASS
+                                                                          (31)
+ant-11    fc88e56   make check-antenna-gds on the new GDS                 150 MHz base and flight,
+                                                                          134.4 MHz and derivative
+                                                                          flights: 0 items, PASS
+own-11    fc88e56   own checks (150 MHz base, three flights),             pass; views 60 checks a
+                    check-clock-wires, views and check-views (six         revision; abstract 10 of 10
+                    revisions), check-abstract
+========  ========  ====================================================  ==============================
+
 ci-19: .ci/run in a clean clone of 0a06bd7 with an empty HOME, nice 19, beside rel10's sign-off
 runs: passed in 53 min 3 s (check-antenna-gds-break PASS: 12 items on the plate).

@@ -37,20 +37,20 @@ aisd_150_flight,bench_bursts_per_s,67251
 aisd_150_flight,bench_cycles,33850
 aisd_150_flight,bench_latency_cycles,6439
 aisd_150_flight,bench_turnaround_cycles,6696
-aisd_150_flight,cell_area_um2,730947
-aisd_150_flight,cells_changed,10
+aisd_150_flight,cell_area_um2,751733
+aisd_150_flight,cells_changed,42
 aisd_150_flight,core_area_um2,2.96923e+06
 aisd_150_flight,die_area_um2,3.04598e+06
-aisd_150_flight,excepted_endpoints,304
+aisd_150_flight,excepted_endpoints,312
 aisd_150_flight,exceptions,14
-aisd_150_flight,hold_slack_ns,0.015722
+aisd_150_flight,hold_slack_ns,0.035007
 aisd_150_flight,max_delays_ns,6.667
 aisd_150_flight,period_ns,6.667
-aisd_150_flight,power_mw,64.7118
-aisd_150_flight,setup_slack_ns,0.355725
-aisd_150_flight,synth_cells,47617
-aisd_150_flight,timed_endpoints,27358
-aisd_150_flight,wire_length_um,2.56695e+06
+aisd_150_flight,power_mw,64.7859
+aisd_150_flight,setup_slack_ns,0.312964
+aisd_150_flight,synth_cells,47787
+aisd_150_flight,timed_endpoints,27362
+aisd_150_flight,wire_length_um,2.58633e+06
 aisd_2e,bench_bursts_per_s,40210
 aisd_2e,bench_cycles,47136
 aisd_2e,bench_latency_cycles,6439

@@ -19,65 +19,63 @@ database, and the flight revision (flight model), a timing ECO on it for hold un
 and a max transition of 0.8 ns (doc/revisions.rst, doc/integration.rst). **Release 1.0 is commit
 22eaa1a**, **release 1.1 is commit 25ce0bc** and **release 1.2 is commit f4f75a5** (runs/).
 
-Release 1.3 was laid out again by the release run `rel10` after the antenna fault of `rel9`
-(runs/antenna.rst): an empty build folder on a new machine, one design per five CPUs (5 flow
-threads, 4 a sign-off run). Synthesis to the repaired tree ran at 92412cd, global and detailed
-routing at the commits that runs/antenna.rst lists, and the three flights at commit 0a06bd7.
+Release 1.3 was laid out again after the antenna fault of `rel9` (runs/antenna.rst) by the runs
+`rel10` and `rel11`, in one build folder, one design per five CPUs (5 flow threads, 4 or 5 a
+sign-off run). `rel10` started from an empty folder on a new machine: synthesis to the repaired
+tree ran at 92412cd, global and detailed routing at the commits that runs/antenna.rst lists; its
+134.4 MHz and derivative bases stand, since no later commit changes their stages' inputs.
+`rel11` laid out the 150 MHz base again from its route stage with a fourth route repair round
+(commit 2ddd670), and the three flights again with the ECO's port timing mended (commit
+fc88e56).
 
-**Release 1.3 is not signed off in `rel10`.** What was measured by the time the work landed:
+Status at landing:
 
-- The strict antenna check of the GDS (`make check-antenna-gds`) found no item on the 134.4 MHz
-  base and flight, the 150 MHz base and the derivative's base and flight: the fault is gone from
-  those five. The 150 MHz flight's layout was not finished.
-- `signoff run --record`: SIGNOFF PASS on the 134.4 MHz base (29 checks) and the derivative's base
-  (29); `--release` in a run of its own: SIGNOFF PASS on the 134.4 MHz base (30) and the
-  derivative's base (30). In the `--record` runs of the 134.4 MHz flight and the 150 MHz base,
-  which had not ended, the `slack` check had passed (42 of 42 items each).
-- The derivative's flight **fails** sign-off's `slack` check: hold at the fast corner -0.005 ns on
-  13 sample input paths (`smp_data[8]` to `u_loader/capture_data[8]_reg/D`, worst), where the
-  flight ECO's own check read +0.035 ns. Sign-off refers these input delays to
-  `u_engine_1/u_check/crc[6]_reg/CLK`. The procedure that picks the reference (`at_mean_arrival`
-  in signoff's SDC helpers, read) takes the register nearest the mean arrival at every loaded
-  corner at once, so the ECO's session, with three corners, may pick another register than
-  sign-off's runs of one corner each; which register the ECO took was not checked. The ECO's hold margin (0.035 ns since commit 0a06bd7, 0.005 ns before,
-  which failed by -0.0085 ns on 19 such paths) does not cover that gap.
-- The 150 MHz base ended its route stage at +0.186 ns of setup on the flow's extraction, under the
-  0.27 ns that a base keeps for its flight, with a macro clock lead of 0.406 to 0.620 ns, outside
-  the plan's 0.4 to 0.6 ns, so its `make clock-report` fails. Its sign-off run had not ended (its `slack` check passed).
-- The other sign-off runs (the 134.4 MHz flight and the 150 MHz base) had not ended, the 150 MHz
-  flight had none, and the views, `make check-views` and `make check-abstract` were
-  not run on `rel10`. doc/revisions.rst, doc/revision_tables.rst and the integration notes'
-  figures are still those of earlier runs (`rel9` and release 1.1), which they name.
-
-The table gives `rel10`'s figures where its runs ended; the others are marked. Figures of `rel9`,
-the layout before the diodes, are in runs/release-1.3.rst.
+- The strict antenna check of the GDS (`make check-antenna-gds`) finds no item on any of the six
+  revisions: the fault is gone.
+- `signoff run --record` and then `--release`, each in a run of its own, pass on all six
+  configurations, except that the derivative flight's `--record` run failed on a stale
+  open-items row (below) and the 150 MHz flight's `--release` run is given in the table as it
+  stood at landing.
+- The derivative's flight, which failed sign-off hold in `rel10` (-0.005 ns at the fast corner on
+  13 sample input paths), passes: +0.035 ns. The ECO had read the port budgets against another
+  reference register than sign-off, because it read the constraints before the extraction; it now
+  reads the extraction first, and its last check times each corner alone, as sign-off does
+  (runs/antenna.rst, section Release run rel11).
+- The 150 MHz base, which in `rel10` missed the plan's macro clock lead (0.620 ns) and kept only
+  +0.186 ns of setup, now has a lead of 0.419 to 0.546 ns and +0.334 ns of setup at sign-off.
+- The project's own checks pass on all six revisions (`make own-checks` on the 150 MHz base and
+  `own-checks-flight` with `check-clock-wires` on the three flights in `rel11`, at fc88e56; on the
+  other two bases in `rel10`, at 0a06bd7). `make views check-views` passes on both revisions of
+  each design (60 checks a revision, none failing) and `make check-abstract` on 10 of 10 items,
+  both in `rel11`.
 
 | target | limit | 134.4 MHz base | 134.4 MHz flight | 150 MHz base | 150 MHz flight | derivative base | derivative flight |
 |---|---|---|---|---|---|---|---|
-| antenna, strict deck on the GDS (`make check-antenna-gds`) | no ratio over 200 (220 may stand) | 0 items | 0 items | 0 items | not laid out | 0 items | 0 items |
-| diodes at macro and input pins (`make check-diodes`) | every pin | 3,388 of 3,388 | 3,388 of 3,388 | 3,388 of 3,388 | not laid out | 2,298 of 2,298 | 2,298 of 2,298 |
-| setup, `clk` slow / typ / fast (`func`) | WNS >= 0 (7.440 / 6.667 ns); base keeps 0.27 ns for the flight | +0.611 / +1.795 / +2.410 ns | not ended (ECO: +0.593 slow) | not ended (flow: +0.186 slow) | not laid out | +0.635 / +1.773 / +2.384 ns | +0.634 / +1.772 / +2.384 ns |
-| hold, slow / typ / fast (`func`) | WNS >= 0 at 0.04 ns (base), 0.06 ns (flight) | +0.147 / +0.089 / +0.037 ns | not ended (ECO: +0.035 fast) | not ended | not laid out | +0.045 / +0.028 / +0.011 ns | +0.040 / +0.016 / **-0.005 ns (FAIL)**; ECO: +0.035 fast |
-| workload power (sign-off) | <= 60.0 mW (134.4), <= 67.0 mW (150), <= 47.0 mW (derivative) | 58.28 mW | not ended | not ended | not laid out | 42.73 mW | 42.74 mW |
-| bursts per second | >= 58,000, >= 64,800, >= 39,000 | 60,264 | not ended | not ended | not laid out | 40,210 | 40,210 |
-| last sample to `msg_tlast`, turnaround | <= 6,600, <= 6,900 cycles | 6,439, 6,696 | not ended | not ended | not laid out | 6,439, 6,696 | 6,439, 6,696 |
-| flight change | <= 4% added or resized, <= 2% moved | n/a | ECO's count: 79 added, 4 resized, 3 moved | n/a | not laid out | n/a | 30 added, 1 resized, 0 moved (sign-off) |
+| antenna, strict deck on the GDS (`make check-antenna-gds`) | no ratio over 200 (220 may stand) | 0 items | 0 items | 0 items | 0 items | 0 items | 0 items |
+| diodes at macro and input pins (`make check-diodes`) | every pin | 3,388 of 3,388 | 3,388 of 3,388 | 3,388 of 3,388 | 3,388 of 3,388 | 2,298 of 2,298 | 2,298 of 2,298 |
+| setup, `clk` slow / typ / fast (`func`) | WNS >= 0 (7.440 / 6.667 ns); base keeps 0.27 ns for the flight | +0.611 / +1.795 / +2.410 ns | +0.593 / +1.795 / +2.410 ns | +0.334 / +1.455 / +1.913 ns | +0.313 / +1.413 / +1.913 ns | +0.635 / +1.773 / +2.384 ns | +0.634 / +1.772 / +2.384 ns |
+| hold, slow / typ / fast (`func`); shift, fast | WNS >= 0 at 0.04 ns (base), 0.06 ns (flight) | +0.147 / +0.089 / +0.037 ns; +0.037 ns | +0.161 / +0.097 / +0.035 ns; +0.035 ns | +0.140 / +0.080 / +0.029 ns; +0.022 ns | +0.122 / +0.080 / +0.035 ns; +0.035 ns | +0.045 / +0.028 / +0.011 ns; +0.011 ns | +0.124 / +0.074 / +0.035 ns; +0.035 ns |
+| workload power (sign-off) | <= 60.0 mW (134.4), <= 67.0 mW (150), <= 47.0 mW (derivative) | 58.28 mW | 58.29 mW | 64.78 mW | 64.79 mW | 42.73 mW | 42.74 mW |
+| bursts per second | >= 58,000, >= 64,800, >= 39,000 | 60,264 | 60,264 | 67,251 | 67,251 | 40,210 | 40,210 |
+| last sample to `msg_tlast`, turnaround | <= 6,600, <= 6,900 cycles | 6,439, 6,696 | 6,439, 6,696 | 6,439, 6,696 | 6,439, 6,696 | 6,439, 6,696 | 6,439, 6,696 |
+| flight change (sign-off `cells_changed`; ECO's count) | <= 4% added or resized, <= 2% moved | n/a | 56; 79 added, 4 resized, 3 moved | n/a | 42; 67 added, 0 resized, 0 moved | n/a | 51; 55 added, 1 resized, 0 moved |
 | die | 1.5:1; <= 3,144,000 / 3,046,000 / 2,110,000 um2 | 2,137.44 x 1,425.06 um | same | same outline | same | 1,757.76 x 1,171.80 um | same |
 | starting utilization (`make check-floorplan`) | 52% (+-1) | 51.92% | same | 51.92% | same | 52.15% | same |
-| cells (sign-off) | about 30,000 (estimate) | 43,609 synthesized, 51,418 placed | not ended | not ended | not laid out | 29,648 synthesized, 34,826 placed | 34,861 placed |
-| insertion, register skew, macro lead, slow (`make clock-report`) | <= 3.0 ns, <= 0.6 ns; lead 0.4 to 0.6 ns (plan) | pass | pass | **lead 0.406 to 0.620 ns (FAIL)** | not laid out | pass | pass |
-| hold buffers (`make hold-share`) | < 10% of cell area | 0.76% (350) | 0.82% (376) | 0.84% (384) | not laid out | 0.72% (227) | 0.80% (250) |
-| static IR drop | <= 3% per rail | 0.095% | not ended | not ended | not laid out | 0.078% | 0.078% |
-| mutants (sign-off `--record`) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | not ended | not ended | not laid out | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| own checks (floorplan or frozen parts, clock, hold share, scan shift, four-state reset, unloaded cells, presetn, diodes) | pass | pass | pass | clock-report **fails** (lead) | not laid out | pass | pass |
-| sign-off, `--record` / `--release` | SIGNOFF PASS | PASS (29) / PASS (30) | not ended (`slack` passed) / not run | not ended (`slack` passed) / not run | not laid out | PASS (29) / PASS (30) | **FAIL** (slack; 29 passed) / not run |
+| cells (sign-off) | about 30,000 (estimate) | 43,609 synthesized, 51,418 placed | 51,497 placed | 43,609 synthesized, 51,393 placed | 51,460 placed | 29,648 synthesized, 34,826 placed | 34,881 placed |
+| insertion, register skew, macro lead, slow (`make clock-report`) | <= 3.0 ns, <= 0.6 ns; lead 0.4 to 0.6 ns (plan) | pass | pass (2.253 ns, 0.415 ns, 0.457 to 0.558 ns) | pass (2.148 ns, 0.446 ns, 0.419 to 0.546 ns) | pass (2.147 ns, 0.445 ns, 0.419 to 0.546 ns) | pass | pass (1.976 ns, 0.440 ns, 0.433 to 0.575 ns) |
+| hold buffers (`make hold-share`) | < 10% of cell area | 0.76% (350) | 0.82% (376) | 0.98% (449) | 1.00% (463) | 0.72% (227) | 0.86% (270) |
+| static IR drop | <= 3% per rail | 0.095% | 0.095% | 0.106% | 0.105% | 0.078% | 0.078% |
+| own checks (floorplan or frozen parts, clock, hold share, scan shift, four-state reset, unloaded cells, presetn, diodes) | pass | pass | pass | pass | pass | pass | pass |
+| sign-off, `--record` / `--release` | SIGNOFF PASS | PASS (29) / PASS (30) | PASS (30) / PASS (31) | PASS (29) / PASS (30) | PASS (30) / not ended at writing | PASS (29) / PASS (30) | FAIL (29; only the stale open-item row) / PASS (31) |
 
-Runs: `rel10`, sign-off runs rel10-CONFIG (runs/runs.rst, runs/antenna.rst); own checks on the same
-databases at commit 0a06bd7.
+Runs: the 134.4 MHz and derivative bases `rel10` (sign-off runs rel10-CONFIG), the 150 MHz base
+and the three flights `rel11` (sign-off runs rel11-CONFIG); runs/runs.rst, runs/antenna.rst. The
+derivative flight's `--record` run failed only because the open-items list still held its `slack`
+row, which no longer failed; the row was then removed and its `--release` run passed.
 
 ![routed layout, derivative base of rel10](runs/routed-2e.png)
 
-The 134.4 MHz and 150 MHz bases of `rel10`: runs/routed.png, runs/routed-150.png.
+The 134.4 MHz base of `rel10` and the 150 MHz base of `rel11`: runs/routed.png, runs/routed-150.png.
 
 ## Release 1.3: what changed and why
 
@@ -91,7 +89,14 @@ The 134.4 MHz and 150 MHz bases of `rel10`: runs/routed.png, runs/routed-150.png
   derivative, and more for the pins that later repairs create. `make check-diodes` checks the
   databases, and `make check-antenna-gds` runs a strict copy of the kit's antenna deck on the
   GDS with the macros' layouts. The route repair rounds' setup repair no longer removes buffers
-  (commit 7398378). All six revisions were laid out again (`rel10`).
+  (commit 7398378). All six revisions were laid out again (`rel10`, `rel11`).
+- **Flight ECO times port paths as sign-off does** (commit fc88e56). Its sessions read the
+  extraction before the constraints, so that the port budgets refer to the register that
+  sign-off picks, and its last check times each mode and corner in a session of its own and fails
+  on any setup, hold, slew or load miss. The derivative flight of `rel10` had failed sign-off hold
+  by 0.005 ns on sample input paths that the ECO read at +0.035 ns.
+- **Four route repair rounds in the 150 MHz grade** (commit 2ddd670), so that a macro lead moved by
+  the third round's trim is set again and measured (AISD decoder specification, section Floorplan).
 - **The APB interface takes `presetn` at a `pclk` edge** (commit fe6eae0). `presetn` falling just
   before the `pclk` edge that starts a `clk`-domain access could change, inside that edge's setup
   window, what the request and the access word load, and so write into CTRL a value that nobody
@@ -185,13 +190,8 @@ Power at 150 MHz is 64.84 mW against the 67.0 mW goal, 11.5% over the 134.4 MHz 
 
 ## Open items and weak points
 
-The list of open items is tb/pending: the locked row `*` and the derivative flight's `slack`.
-In `rel10` the
-derivative's flight fails `signoff`'s `slack` check (hold, fast corner, -0.005 ns on 13 sample
-input paths; see above and runs/antenna.rst), and the 150 MHz base misses the plan's macro clock
-lead (0.620 ns against 0.6 ns) and keeps +0.186 ns of setup on the flow's extraction, under the
-0.27 ns that a base keeps for its flight. Neither is fixed. These are not judged by `signoff`, or
-are judged only in part:
+The list of open items is tb/pending, which holds only the locked row `*`. These are not judged
+by `signoff`, or are judged only in part:
 
 - The synthesized netlists keep 18 read-data flip-flops of each sample macro whose bits the engine
   never reads (3:0, 13:10 and 31:22 of the sample word): 54 in the grades, 36 in the derivative.
@@ -200,9 +200,14 @@ are judged only in part:
   synthesized netlist (`UNLOADED_SOURCES=build/aisd/1_synth.v`) it counts them and fails.
   Removing them changes the RTL's wrapper and the grades' netlists, and was not done.
 - Port paths are the one place where the flow's timing and sign-off's still differ: by up to
-  52.6 ps on setup and 4.4 ps on hold on the 1.1 base, because the flow, with both corners in one
-  session, picks another reference register for the port budgets than sign-off does at one corner.
-  The route repair's 0.33 ns setup margin covers that gap on top of the flight margin.
+  52.6 ps on setup and 4.4 ps on hold on the 1.1 base. The port budgets refer to the register
+  nearest the mean clock arrival, which the constraints pick from the parasitics and corners that
+  the session holds when they are read. The flow's stages read the constraints before any
+  extraction, with both corners loaded, so they may pick another register than sign-off, which
+  times one corner at a time on its extraction. The route repair's 0.33 ns setup margin covers
+  that gap on top of the flight margin. The flight ECO reads the extraction first since `rel11`,
+  and its last check times each corner alone; the base flow was left as it is, since changing it
+  means laying out all three bases again.
 - The route stage's repair rounds run in an OpenROAD session of their own because the first
   round's incremental global route crashed (signal 11) in the session that had routed (`rel8`,
   150 MHz base); the crash was avoided, not explained. In the new session the rounds cut band
@@ -211,7 +216,9 @@ are judged only in part:
   again after the route stage and fails if any stays open, so a cut trunk now costs a stage, not
   a failed sign-off.
 - The last route round repairs nothing: it measures and stops, so a base can end under the
-  repair's 0.33 ns aim.
+  repair's 0.33 ns aim, and a macro lead that the previous round's trim moved stays as it is. The
+  150 MHz grade runs four rounds for that reason (rel10 ended at 0.620 ns with three); the number
+  of rounds is set by hand, not by convergence.
 - A port budget is referenced to the register at the mean clock arrival, so every trim that moves
   the mean later takes setup from the input ports and gives it to the outputs.
 - The flight ECO cannot upsize a register or a clock buffer, since the clock wires are kept; their
@@ -245,18 +252,18 @@ are judged only in part:
   project's own: `signoff`'s antenna check reads the flow's database, where the macros' abstracts
   hide their wiring, and the kit's deck counts a driver or diode on every layer once any metal
   joins it. The strict deck's rule that a ratio up to 220 may stand is the customer's note on that
-  deck; no `rel10` GDS needed it.
+  deck; no GDS of `rel10` or `rel11` needed it.
 - The block's abstract carries no antenna data, so the chip's own antenna check cannot see the
   block's gates behind its input pins or its drivers behind its outputs; the integration notes ask
   for a diode beside each chip gate that an output drives.
-- The flight ECO's hold margin (0.035 ns) covers the port paths' gap to sign-off, whose cause stays:
-  the port budgets refer to the register at the mean clock arrival, which a session with three
-  corners loaded picks otherwise than sign-off with one.
 - The route stages of `rel10`'s 134.4 MHz base and derivative ran at commit 3906acf; their stamps
   were written again for 7398378, whose one change made no move in them, and the 134.4 MHz base's
   repair rounds session was run again by hand on its third round's database after an edit of the
-  running script stopped it (runs/antenna.rst). A fresh `make signoff` at the final commit was not
-  run.
+  running script stopped it (runs/antenna.rst). Release 1.3's layouts come from two runs in one
+  build folder (`rel10`, `rel11`); a fresh `make signoff` from an empty folder at the final commit
+  was not run.
+- doc/revision_tables.rst and the integration notes' slack figures are still those of `rel9` and
+  release 1.1, which they name; they were not generated again from `rel10` and `rel11`.
 
 ## RTL freeze
 
