@@ -207,7 +207,7 @@ Sign-off (own ``--out`` folders, 4 or 5 threads, the 150 MHz flight's ``--releas
 - 134.4 MHz flight: ``--record`` SIGNOFF PASS (30), ``--release`` SIGNOFF PASS (31); 58.29 mW,
   ``cells_changed`` 56.
 - 150 MHz flight: ``--record`` SIGNOFF PASS (30); 64.79 mW, ``cells_changed`` 42;
-  ``--release``: not ended at writing.
+  ``--release`` SIGNOFF PASS (31).
 - Derivative flight: ``--record`` SIGNOFF FAIL with 29 passed, failing only ``slack`` on the open
   items' row ``aisd_2e_flight:slack`` (``nothing fails under the pending row``); the row was
   removed (commit 9feeffe) and ``--release`` gave SIGNOFF PASS (31); 42.74 mW, ``cells_changed`` 51.

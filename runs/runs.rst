@@ -329,6 +329,9 @@ own-10    0a06bd7   own checks on rel10's databases                       pass o
 
 Record: runs/antenna.rst.
 
+ci-19: .ci/run in a clean clone of 0a06bd7 with an empty HOME, nice 19, beside rel10's sign-off
+runs: passed in 53 min 3 s (check-antenna-gds-break PASS: 12 items on the plate).
+
 Release 1.3, rel11
 ------------------
 
@@ -351,7 +354,7 @@ rel11     fc88e56   the three flights again                               ECO ch
 rel11-*   fc88e56   signoff run --record, then --release (own runs)       150 MHz base PASS (29) / PASS
           to                                                              (30); 134.4 MHz flight PASS
           a84a09a                                                         (30) / PASS (31); 150 MHz
-                                                                          flight PASS (30) / not ended at writing;
+                                                                          flight PASS (30) / PASS (31);
                                                                           derivative flight FAIL (29,
                                                                           stale pending row) / PASS
                                                                           (31)
@@ -363,5 +366,5 @@ own-11    fc88e56   own checks (150 MHz base, three flights),             pass; 
                     revisions), check-abstract
 ========  ========  ====================================================  ==============================
 
-ci-19: .ci/run in a clean clone of 0a06bd7 with an empty HOME, nice 19, beside rel10's sign-off
-runs: passed in 53 min 3 s (check-antenna-gds-break PASS: 12 items on the plate).
+ci-20: .ci/run in a clean clone of a55ce19 with an empty HOME, nice 19, beside the 150 MHz
+flight's sign-off: passed in about 25 minutes.

@@ -32,10 +32,9 @@ Status at landing:
 
 - The strict antenna check of the GDS (`make check-antenna-gds`) finds no item on any of the six
   revisions: the fault is gone.
-- `signoff run --record` and then `--release`, each in a run of its own, pass on all six
-  configurations, except that the derivative flight's `--record` run failed on a stale
-  open-items row (below) and the 150 MHz flight's `--release` run is given in the table as it
-  stood at landing.
+- `signoff run --record` and then `--release`, each in a run of its own: SIGNOFF PASS on all six
+  configurations, except the derivative flight's `--record` run, which failed only on a stale
+  open-items row (below); its `--release` run passed.
 - The derivative's flight, which failed sign-off hold in `rel10` (-0.005 ns at the fast corner on
   13 sample input paths), passes: +0.035 ns. The ECO had read the port budgets against another
   reference register than sign-off, because it read the constraints before the extraction; it now
@@ -66,7 +65,7 @@ Status at landing:
 | hold buffers (`make hold-share`) | < 10% of cell area | 0.76% (350) | 0.82% (376) | 0.98% (449) | 1.00% (463) | 0.72% (227) | 0.86% (270) |
 | static IR drop | <= 3% per rail | 0.095% | 0.095% | 0.106% | 0.105% | 0.078% | 0.078% |
 | own checks (floorplan or frozen parts, clock, hold share, scan shift, four-state reset, unloaded cells, presetn, diodes) | pass | pass | pass | pass | pass | pass | pass |
-| sign-off, `--record` / `--release` | SIGNOFF PASS | PASS (29) / PASS (30) | PASS (30) / PASS (31) | PASS (29) / PASS (30) | PASS (30) / not ended at writing | PASS (29) / PASS (30) | FAIL (29; only the stale open-item row) / PASS (31) |
+| sign-off, `--record` / `--release` | SIGNOFF PASS | PASS (29) / PASS (30) | PASS (30) / PASS (31) | PASS (29) / PASS (30) | PASS (30) / PASS (31) | PASS (29) / PASS (30) | FAIL (29; only the stale open-item row) / PASS (31) |
 
 Runs: the 134.4 MHz and derivative bases `rel10` (sign-off runs rel10-CONFIG), the 150 MHz base
 and the three flights `rel11` (sign-off runs rel11-CONFIG); runs/runs.rst, runs/antenna.rst. The
