@@ -48,7 +48,9 @@ most 1,295 cells and move at most 647, 4% and 2% of its base's 32,379. Release 1
 grades again, because synthesis no longer keeps 113 packer cells that drove nothing, and the
 bands along the macro pin edges now take the delay cells at the macro inputs. The APB interface's mend
 (``presetn`` taken at a ``pclk`` edge) changed every netlist, so all six revisions of release 1.3
-were laid out and signed off again in the release run ``rel9``.
+were laid out and signed off again in the release run ``rel9``. The antenna diodes at the macro
+and input pins changed every layout again: the six revisions of the release are those of the
+runs ``rel10`` and ``rel11`` (runs/antenna.rst).
 
 The flight ECO's slew buffers are the cells that it adds on paths that may carry setup. Each is an
 ``sg13g2_buf_16`` beside the driver of a net over 0.8 ns, and in the release 1.2 flights they
@@ -58,8 +60,9 @@ least 0.27 ns of setup at the slow corner for the flight change, the largest of 
 rounded up. The route repair after detailed routing aims at 0.33 ns, that margin plus the gap of
 up to 0.053 ns by which the flow reads port paths better than sign-off. In the release runs
 of release 1.2 (``rel4``, and ``rel5`` from an empty build folder with the same figures) the bases
-kept +0.482 ns (134.4 MHz) and +0.294 ns (150 MHz) at sign-off, and in release 1.3's ``rel9``
-+0.486 ns, +0.356 ns and +0.546 ns (derivative); the first
+kept +0.482 ns (134.4 MHz) and +0.294 ns (150 MHz) at sign-off, in release 1.3's ``rel9``
++0.486 ns, +0.356 ns and +0.546 ns (derivative), and in ``rel10`` and ``rel11`` +0.611 ns,
++0.334 ns and +0.635 ns; the first
 150 MHz base of release 1.2 with the repair at 0.1 ns (``rel3``) kept only +0.173 ns, on
 ``msg_tready``. A base closed under the margin would rest on the ECO's sizing step: after hold
 repair, the ECO sizes cells up whenever the slow corner's setup falls below 0.02 ns, the agreement
@@ -73,7 +76,8 @@ corner, against the constraints' max transition. The Liberty column gives the pi
 Liberty limit, which is a macro input where that limit is below the constraint.
 
 The tables below are those of release 1.3, both grades and the derivative in both revisions,
-from the sign-off runs of ``rel9`` with ``--record`` (commit 0517029). The tables of release 1.2
-and 1.1 are in the history of this file (commits f4f75a5 and 25ce0bc).
+from the sign-off runs with ``--release`` of ``rel10`` (134.4 MHz and derivative bases) and
+``rel11`` (the 150 MHz base and the three flights), each named with its commit. The tables of
+release 1.2 and 1.1 are in the history of this file (commits f4f75a5 and 25ce0bc).
 
 .. include:: revision_tables.rst

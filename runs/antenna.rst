@@ -218,5 +218,7 @@ register named for ``rel10`` above was not found in that run's folder.
 
 Own checks, ``make check-antenna-gds`` (0 items on the 150 MHz base and the three flights),
 ``make views check-views`` on both revisions of each design and ``make check-abstract`` (10 of 10)
-passed. Not run: a ``make signoff`` from an empty build folder at the final commit; the revision
-tables (``scripts/revision_tables.py``, ``make core-slew``) were not generated again.
+passed. The revision tables (doc/revision_tables.rst) were generated again from the
+``--release`` runs with ``make core-slew`` on their extractions; the worst core-net transitions are
+1.010, 0.998 and 1.101 of 1.2 ns in the 134.4 MHz, 150 MHz and derivative bases, and 0.776, 0.765
+and 0.766 of 0.8 ns in their flights. Not run: a ``make signoff`` from an empty build folder at the final commit.

@@ -366,5 +366,9 @@ own-11    fc88e56   own checks (150 MHz base, three flights),             pass; 
                     revisions), check-abstract
 ========  ========  ====================================================  ==============================
 
+tables-11: scripts/revision_tables.py on the six ``--release`` runs, with ``make core-slew`` on their
+extractions (08c684a): doc/revision_tables.rst; worst core-net transitions 1.010, 0.998 and
+1.101 of 1.2 ns (bases), 0.776, 0.765 and 0.766 of 0.8 ns (flights).
+
 ci-20: .ci/run in a clean clone of a55ce19 with an empty HOME, nice 19, beside the 150 MHz
 flight's sign-off: passed in about 25 minutes.

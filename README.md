@@ -261,8 +261,9 @@ by `signoff`, or are judged only in part:
   running script stopped it (runs/antenna.rst). Release 1.3's layouts come from two runs in one
   build folder (`rel10`, `rel11`); a fresh `make signoff` from an empty folder at the final commit
   was not run.
-- doc/revision_tables.rst and the integration notes' slack figures are still those of `rel9` and
-  release 1.1, which they name; they were not generated again from `rel10` and `rel11`.
+- The integration notes' slack figures are still those of earlier runs, which they name; they
+  were not updated from `rel10` and `rel11`. doc/revision_tables.rst was generated again from the
+  `--release` runs of `rel10` and `rel11` with `make core-slew` on their extractions.
 
 ## RTL freeze
 
